@@ -1,0 +1,154 @@
+===============================
+Kyneton-RTW integration notes
+===============================
+
+1 Block
+=======
+
+Kyneton-RTW is delivered as one hard block, ``kyneton_rtw``, placed once beside
+each of the 16 host ports of the switch. The block is a 3:2 rectangle of about
+170 x 113 um, which is to be derived again at RTL freeze. It is delivered in two
+revisions. The base has its table port on the north edge. Revision B moves the
+table port to the east edge for the top-level floorplan that places the
+memory-fabric stop beside the crossbar, and tightens two port budgets. Revision
+B is made from the routed base by an ECO script, so the two revisions share the
+clock tree, the clock pin, the macro placement, the flop count and the latency,
+and their netlists are equivalent. At most 3% of the instances differ.
+
+2 Pins
+======
+
+2.1 Sides and order
+-------------------
+
+The pins of the base are placed as listed below. Buses are placed with bit 0
+first, in the direction given.
+
+==================  ============================  =============================================
+Edge                Span                          Pins, in order
+==================  ============================  =============================================
+West                whole edge, south to north    ``req_valid``, ``req_ready``, ``req_write``,
+                                                  ``req_window``, ``req_tag``, ``req_addr``
+East                southern two thirds (0 to     ``resp_valid``, ``resp_ready``,
+                    75 um), south to north        ``resp_fault``, ``resp_device``,
+                                                  ``resp_tag``, ``resp_addr``
+North               eastern half (85 to 170 um),  ``tbl_req_valid``, ``tbl_req_ready``,
+                    east to west                  ``tbl_req_id``, ``tbl_req_addr``,
+                                                  ``tbl_resp_valid``, ``tbl_resp_ready``,
+                                                  ``tbl_resp_error``, ``tbl_resp_id``,
+                                                  ``tbl_resp_data``
+South               whole edge, west to east      ``scan_in``, ``scan_en``, ``scan_mode``,
+                                                  ``rst_n``, ``clk`` (at the middle),
+                                                  ``scan_out``, ``ring_rst_n``, ``ring_clk``,
+                                                  ``ring_in_valid``, ``ring_in_data``,
+                                                  ``ring_out_valid``, ``ring_out_data``
+==================  ============================  =============================================
+
+In revision B the table-port pins move to the northern third of the east edge
+(75 to 113 um), in the same order from north to south, so that both revisions
+start the table port at the north-east corner. The other pins do not move. Pins
+on the east and west edges are on the horizontal layers M4 and M6, and pins on
+the north and south edges on the vertical layers M5 and M7.
+
+2.2 Port budgets
+----------------
+
+The budgets below are the input or output delay that the top level may use
+outside the block, counted from the mean clock arrival at the block's registers.
+Each port is specified with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load.
+
+==================================  =========  ==========
+Ports                               Base       Revision B
+==================================  =========  ==========
+``req_*``, including ``req_ready``  445 ps     555 ps
+``resp_*``, including               500 ps     600 ps
+``resp_ready``
+``tbl_*``                           555 ps     555 ps
+``ring_in_*``, ``ring_out_*``       4 ns       4 ns
+``scan_*`` (mode ``shift``)         4 ns       4 ns
+==================================  =========  ==========
+
+Every output comes from a register, and every input except ``resp_ready`` and
+``tbl_req_ready`` goes to a register at its pin. These two ready inputs advance
+the response queue head and the table request register in the same cycle, and
+they are timed within the same budgets. No path runs through the block from an
+input pin to an output pin.
+
+3 Clocks
+========
+
+``clk`` (900 MHz) enters at the middle of the south edge and ``ring_clk``
+(100 MHz) beside the ring pins in the south-east. The two clocks are
+asynchronous, and the top level must constrain them as such. The block holds
+their crossing and the synchronizers it needs. The tree of ``clk`` keeps its
+insertion delay at or below 350 ps and its skew at or below 80 ps, so that the
+block balances with the neighbouring port blocks. The Liberty views give the
+latency of each clock to its port registers. In mode ``shift`` both clocks run
+at 100 MHz.
+
+4 Resets and asynchronous inputs
+================================
+
+``rst_n`` and ``ring_rst_n`` are asynchronous, active low and independent. Each
+can be asserted and released at any time and in any order against the other.
+Each is taken through a three-stage synchronizer in its domain, so a pulse
+shorter than one period of the domain's clock can be missed, and a reset must be
+held low for at least two periods of its clock (2.2 ns for ``rst_n``, 20 ns for
+``ring_rst_n``) to take effect. The block's behaviour during and after each
+reset is given in the Kyneton-RTW specification, section 3. With ``scan_mode`` =
+1 the synchronizers are bypassed and each reset acts directly from its pin.
+
+The table port cannot cancel a read. ``rst_n`` must also reset the responder's
+end of the table port, which drops the outstanding reads of this port. A
+response that arrives for a walker that has no read outstanding is dropped by
+the block, but a response to a read issued before the reset could otherwise
+reach a walker that has started a new walk after it.
+
+No other input is asynchronous. ``scan_en`` and ``scan_mode`` are held at 0 in
+functional operation.
+
+5 Power
+=======
+
+The block's supply pins are its M8 and M9 mesh of 1.6 um straps, on an 8 um
+pitch for each of VDD and VSS. Signals use M1 to M7 only. The IR-drop limit of
+2% of each rail is met on the assumption that the top level feeds each rail from
+bumps on a 50 um pitch, and that each bump feeds the block as its 16 um pad
+footprint over the M9 straps it covers. With a single feed point for each bump
+the limit is not met. The estimate in the Kyneton-RTW specification, section
+15.2, gives 1.5% at the slow corner (0.63 V), counting 3 mW for each of the nine
+SRAMs and 10 mW of logic. The drop is counted from the pads down. Any drop that
+the top level adds above the block's M9 straps adds to it, so the top level must
+share the 2% between the levels.
+
+6 Scan
+======
+
+The block has 16 scan chains. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 14 are clocked by ``clk`` and are balanced to
+within one flop (about 690 flops each, to be derived again at RTL freeze).
+Chain 15 is clocked by ``ring_clk``. Shifting takes ``scan_en`` = 1 and
+``scan_mode`` = 1, with both clocks at 100 MHz, and the clock gates pass the
+clock while ``scan_en`` is 1. The scan ports are added by the flow, and in the
+RTL ``scan_out`` is tied to 0.
+
+7 Hand-off views
+================
+
+The views below are delivered for the base and for revision B.
+
+================  ==========================================================
+View              Content
+================  ==========================================================
+GDS               final layout
+LEF abstract      outline, pins, routing obstructions on M1 to M7, supply
+                  pins on M8 and M9
+Liberty           one timing model for each corner (SS, TT, FF), each
+                  written in a session of its own corner
+Netlist           final Verilog netlist with scan chains and clock tree
+SPEF              parasitics extracted from the final layout
+SDC               constraints of modes ``func`` and ``shift``, with the
+                  port budgets of the revision
+================  ==========================================================
+
+The pin order of section 2 is the order in the LEF abstract of each revision.

@@ -1,0 +1,987 @@
+=========================
+Kyneton-RTW specification
+=========================
+
+1 Overview
+==========
+
+Kyneton-RTW translates host line addresses into device addresses for one host
+port of a CXL 2.0 memory-pooling switch. The switch has 16 host ports, each x8
+at 32 GT/s, and holds one copy of the block for each port. The block,
+``kyneton_rtw``, is one flat ASAP7 macro clocked at 900 MHz (1,111 ps), with
+about 50,000 cells and nine SRAMs.
+
+A request carries a 46-bit line address, a 4-bit window ID, a 10-bit tag and a
+read or write flag. It probes four range-cache banks in parallel, and each
+entry of a bank maps an inclusive range of one window to a device and a device
+base. A hit returns the device address seven cycles after the request is
+accepted, and a new lookup can be accepted in each cycle, which gives 900 M
+lookups per second. This is above the request rate of a loaded x8 port. A miss
+is parked in the pending buffer and resolved by one of eight table walkers,
+which read a radix table of up to three levels in pooled memory over the table
+port and fill the leaf they find into the range cache. The fabric manager
+programs the block and invalidates ranges over a 16-bit register ring that runs
+on a separate 100 MHz clock.
+
+The block is implemented flat. It is already one partition of the switch, and
+its critical paths would otherwise cross partition boundaries. These are the
+broadcast of the request address to all comparators of the four banks and the
+collapse of the match vectors into a payload SRAM read. Logical hierarchy is
+kept through synthesis so that the floorplan can group each bank.
+
+Range bounds are kept in units of 256 MB. The unit address of a request is
+``ua = req_addr[45:22]`` (24 bits), and ``req_addr[21:0]`` is the line offset
+inside the unit.
+
+2 Interfaces
+============
+
+The ports fall into six groups, named by their prefix. The groups are
+listed below. A budget is the external input or output delay, counted from the
+mean clock arrival at the registers.
+
+=================  ==============================  ===============  ============  =============
+Group              Ports                           Edge (base)      Clock         Budget
+=================  ==============================  ===============  ============  =============
+Request            ``req_*`` (``req_ready`` out)   west             ``clk``       445 ps
+Response           ``resp_*`` (``resp_ready`` in)  east, southern   ``clk``       500 ps
+                                                   two thirds
+Table port         ``tbl_*``                       north, eastern   ``clk``       555 ps
+                                                   half
+Ring               ``ring_in_*``, ``ring_out_*``   south            ``ring_clk``  4 ns
+Clocks and resets  ``clk``, ``rst_n``,             south            none          asynchronous
+                   ``ring_clk``, ``ring_rst_n``
+Scan               ``scan_*``                      south            both          4 ns in shift
+=================  ==============================  ===============  ============  =============
+
+Every output is driven from a register. Every input is captured in a register at
+its pin, except ``resp_ready`` and ``tbl_req_ready``. Each of these two ready
+inputs advances the output stage it controls (the response queue head and the
+table request register) in the same cycle, because a valid/ready transfer
+completes on the edge where both are high. No path runs from an input pin to an
+output pin. All ports are specified with a ``BUFx2_ASAP7_75t_R`` driver and a 5
+fF load. The ports, registers and ordering rules are specified in full in the
+Kyneton-RTW interface specification.
+
+Because the request and response registers sit at their pins, the time left
+inside the block for a port path is the period less the budget and the setup
+uncertainty. The table below gives it for the base and for revision B.
+
+=====================  ==========  =========  ===========  ==============
+Path                   Revision    Budget     Uncertainty  Inside block
+=====================  ==========  =========  ===========  ==============
+Request input          base        445 ps     33 ps        633 ps
+Response output        base        500 ps     33 ps        578 ps
+Table port             base        555 ps     33 ps        523 ps
+Request input          B           555 ps     33 ps        523 ps
+Response output        B           600 ps     33 ps        478 ps
+=====================  ==========  =========  ===========  ==============
+
+A pin-to-register path through a port buffer takes well under 478 ps, so
+revision B needs no logic change.
+
+3 Clocks, modes and resets
+==========================
+
+3.1 Clocks and modes
+--------------------
+
+The block has two clocks with no relation between them. Their periods in the two
+modes are given below.
+
+============  ===========  ==========  ===========================================
+Clock         ``func``     ``shift``   Domain
+============  ===========  ==========  ===========================================
+``clk``       1.111 ns     10 ns       everything but the ring node
+``ring_clk``  10 ns        10 ns       ring node and the ring side of the crossing
+============  ===========  ==========  ===========================================
+
+The setup uncertainty is 33 ps and the hold uncertainty 10 ps in both modes. In
+mode ``func``, ``scan_en`` and ``scan_mode`` are 0. In mode ``shift`` both are
+1. The two domains meet only in the register crossing of the ring node and in
+the synchronizers that carry each domain's reset state to the other.
+
+3.2 Reset synchronizers
+-----------------------
+
+ASAP7 has no scan flop with an asynchronous reset, so every flop has a
+synchronous reset or none. Only control state is reset (valid bits, state
+machines, pointers, credits). Entry fields and data paths are not. ``rst_n`` and
+``ring_rst_n`` are asynchronous and active low. Each is taken through a
+three-stage synchronizer in its domain (``s1 <= rst_n``, ``s2 <= s1``,
+``s3 <= s2``), and only stage 2 reads stage 1, so a metastable first stage
+reaches neither the logic nor a port register. The domain's logic is in reset at
+every edge at which it samples stage 3 low. The port registers (``req_ready``,
+``resp_valid``, ``tbl_req_valid`` and ``tbl_resp_ready`` in the core,
+``ring_out_valid`` in the ring node) are forced to 0 at every edge at which they
+sample stage 2 or stage 3 low. With ``scan_mode`` = 1 the synchronizer is
+bypassed, and the logic and the port registers follow the pin directly.
+
+Let k be the first edge at which stage 1 samples the reset pin low, and j the
+first edge at which it samples it high again. The table below gives the edges at
+which the ready and valid outputs fall and rise, and the edges at which the
+logic is in reset. An output value "after edge n" is the value that the far side
+samples at edge n+1.
+
+=========================================  ===========================================
+Event                                      Edge
+=========================================  ===========================================
+Last edge at which a transfer can occur    k+2 (ready and valid are still 1 after k+1)
+Ready and valid outputs forced to 0        after edges k+2 to j+2
+Logic in reset                             edges k+3 to j+2
+Logic runs normally again                  from edge j+3
+``req_ready``, ``tbl_resp_ready`` rise     after edge j+3
+First possible transfer                    edge j+4
+=========================================  ===========================================
+
+The logic therefore processes a transfer at edge k+2 normally, and loses it at
+edge k+3 with the rest of its state. No port can take part in a
+transfer at an edge at which the logic behind it is in reset, and the first
+transfer after a reset meets logic that has already run for one edge. The logic
+is reset at as many edges as stage 1 sampled the pin low. ``resp_valid`` and
+``tbl_req_valid`` rise only when there is something to send, at the earliest
+after edge j+3. The ring domain follows the same table on ``ring_clk``
+edges, with ``ring_out_valid`` as its port register. Ring input words sampled at
+edges k+2 to j+2 are dropped.
+
+3.3 Core reset alone
+--------------------
+
+A reset on ``rst_n`` alone clears the range-cache valid bits, the walk-cache and
+root-cache valid bits, the pending-buffer pointers, the walkers, the response
+queue, the pipeline valid bits and credits, the invalidation control, the
+configuration registers (``TABLE_BASE`` = 0, all windows disabled, counters 0,
+error injection 0) and the core side of the crossing. Requests in flight are
+dropped without a response. Table reads in flight are abandoned, and the
+responder of the table port must drop them too (section 7.5). The ring node
+keeps forwarding frames. A frame addressed to this block leaves marked as not
+accepted while the ring side sees the core in reset (through a synchronizer of
+the core's reset state) and until the crossing's reset handshake has completed.
+
+3.4 Ring reset alone
+--------------------
+
+A reset on ``ring_rst_n`` alone clears the ring node and the ring side of the
+crossing. ``ring_out_valid`` is 0 and ring input is dropped over the edges given
+in section 3.2, so a frame passing through the node is cut short and the nodes
+downstream discard it. After the reset the node accepts a header only after it
+has seen an idle ring cycle. The core keeps translating. An access held by the
+core side of the crossing and not yet performed is dropped through the reset
+handshake. An access that the core had already performed stays performed, so the
+fabric manager reads back the registers it last wrote before it relies on them.
+
+3.5 Crossing reset handshake
+----------------------------
+
+The crossing carries a request toggle from the ring side to the core and an
+acknowledge toggle back, each through a two-flop synchronizer. After a reset of
+either domain, the side that was reset holds its half of the crossing in reset
+until the other side reports, through a synchronizer, that it has seen the
+reset, cleared its toggle and dropped any held access. A handshake therefore
+cannot complete against a side that has been reset, and an access is performed
+at most once. A core reset shorter than one ring cycle is handled in the same
+way.
+
+4 Lookup pipeline
+=================
+
+4.1 Ranks
+---------
+
+The pipeline has seven register ranks. A request accepted at edge 0 is sampled
+at the response pins at edge 7. The ranks and the work done before each rank's
+edge are listed below.
+
+======  ======  ====================  ====================================================
+Rank    Edge    Place                 Work before the edge
+======  ======  ====================  ====================================================
+R1      0       west pins             request captured (``req_valid`` and ``req_ready``)
+R2      1       west end of each      operation select (a lookup from R1 or a granted
+                bank                  operation), operand copy for each bank
+R3      2       entries               window compare, ``base <= a`` and ``b <= limit``,
+                                      match flop for each entry
+R4      3       east end of each      match vector to index, matched base, payload SRAM
+                bank                  address and write registered into the macro. Fills
+                                      and invalidations write entry flops at this edge.
+R5      4       SRAM column           SRAM read, bank select, SEC-DED syndrome, hit or
+                                      miss, offset ``ua - base``
+R6      5       response datapath     SEC-DED correction, permission check, device address
+                                      ``device base + offset``. Misses are written to the
+                                      pending buffer.
+R7      6       east pins             response queue entry, whose head drives the pins
+======  ======  ====================  ====================================================
+
+The SRAM read in R5 takes an estimated 218 ps, from the macro's typical-only
+view, or 240 ps with the 10% derate that applies to a typical-only instance.
+This leaves about 840 ps of the 1,078 ps cycle for bank select, syndrome and
+offset. The syndrome and the subtraction sit in R5 so that R6 holds only the
+correction, the permission check and one 24-bit addition.
+
+4.2 Operations and grants
+-------------------------
+
+Five kinds of operation share the pipeline: a lookup of a new request, a replay
+of a parked miss, a fill from a walker, a response-only operation for a walk
+that ends in a fault, and an invalidation. Operations other than lookups take
+priority over new requests. Such an operation is granted at edge g, passes three
+grant stages and enters R2 at edge g+3. At most one operation is granted at each
+edge, with the priority invalidation, fill, response-only, replay. A fill or an
+invalidation also claims slot g+4, which is left empty so that no lookup
+compares against entries that the operation is still rewriting at R4.
+
+An operation is granted at edge g only when all of its conditions in the table
+below hold.
+
+===============================================  ======  ======  =============  ============
+Condition                                        Replay  Fill    Response-only  Invalidation
+===============================================  ======  ======  =============  ============
+No earlier grant claims slot g+3                 yes     yes     yes            yes
+A response-queue slot is free (reserved at g)    yes     yes     yes            no
+No invalidation is granted and not yet in R2     no      yes     no             no
+The leaf passed the length check (section 7.4)   no      yes     no             no
+===============================================  ======  ======  =============  ============
+
+A request is accepted only when three conditions hold. A response-queue slot
+must be free for it. The pending buffer must have room for all lookups in
+flight, that is, the pending count plus the lookups in R1 to R6 plus one must be
+at most 128. The acceptance slot must not be claimed by a granted operation. The
+``req_ready`` register is computed from these conditions one edge ahead, and it
+is also forced to 0 by the reset synchronizer (section 3.2).
+
+The grant timing of a fill granted at edge g is shown below. The other kinds
+differ only in that they claim no empty slot, so that acceptance at edge g+3 is
+not blocked for them.
+
+======  =========================  ==========================================
+Edge    Fill                       Request port
+======  =========================  ==========================================
+g       granted, response slot     ``req_ready`` register cleared at g+1
+        reserved                   (no acceptance at g+2)
+g+1     grant stage 2              ``req_ready`` register cleared at g+2
+                                   (no acceptance at g+3)
+g+2     grant stage 3              acceptance possible again at g+4
+g+3     enters R2                  no request in R2
+g+4     empty slot in R2           no request in R2
+g+5     writes entry flops and     request accepted at g+4 enters R2
+        SRAM word (R4)
+======  =========================  ==========================================
+
+A request in R1 therefore always moves to R2 on the next edge. The pipeline
+does not stall, no stall signal fans out across it, and each hit takes seven
+cycles.
+
+4.3 Response queue
+------------------
+
+Responses leave through a queue of ten entries, and R6 is its only writer. Every
+operation that can produce a response reserves a slot: a lookup when it is
+accepted, and a replay, fill or response-only operation when it is granted. A
+lookup or replay that misses frees its slot at R6. A fill produces its walk's
+response at R6, as a hit does. A response frees its slot when it is transferred.
+Responses therefore leave in the order in which their operations entered R2.
+
+A slot taken by a hit at acceptance edge 0 is freed by the transfer at edge 7,
+and the ``req_ready`` register sees it free at edge 8, in time for an acceptance
+at edge 9. One lookup thus holds a slot over nine acceptance edges, so nine
+slots sustain one lookup per cycle and the tenth is a spare. With eight slots
+the rate would fall to 889 lookups per 1,000 cycles.
+
+4.4 Latency and throughput
+--------------------------
+
+A hit accepted at edge 0 is transferred at edge 7 when the queue is empty and
+``resp_ready`` is 1. The hit latency is thus seven cycles (7.8 ns). With
+back-to-back hits and ``resp_ready`` held at 1, one request is accepted at each
+edge. Each replay or response-only operation takes one acceptance slot from the
+request port, and each fill or invalidation takes two. The testbench reports the
+rate as ``FIGURE hit_lookups_per_kcycle`` (1,000 is required) and the longest
+hit latency as ``FIGURE hit_latency_cycles`` (at most 7 is required).
+
+5 Range cache
+=============
+
+5.1 Entries
+-----------
+
+Each bank holds ``ENTRIES`` entries (24 planned, 16 to 28 accepted, chosen by
+the rule of section 16). An entry holds a valid bit, ``window[3:0]``,
+``base[23:0]`` and ``limit[23:0]`` in flops. Base and limit are inclusive unit
+addresses. The entry index is the address of its payload word in the bank's
+32x46 SRAM.
+
+Each entry has two magnitude comparators, ``base <= a`` and ``b <= limit``. A
+lookup broadcasts its unit address as both ``a`` and ``b``. A fill or an
+invalidation broadcasts its limit as ``a`` and its base as ``b``, which
+gives range overlap (``entry.base <= op.limit`` and ``op.base <= entry.limit``)
+with the same comparators. The window is compared for lookups and fills. An
+invalidation of all windows ignores it.
+
+5.2 Fill placement
+------------------
+
+Fills choose a bank round robin, with one pointer for the four banks. In all
+four banks, the entries of the fill's window that overlap the filled range are
+cleared. In the chosen bank the victim is the overlapping entry with the lowest
+index, else the free entry with the lowest index, else the entry named by the
+bank's round-robin pointer, which then advances. The victim's flops and its
+payload word are written at R4. Because a fill first removes every overlapping
+entry of its window, no two valid entries of one window overlap, and a lookup
+hits at most one entry. The fill answers its request at R6 from the payload
+it carries, with the same permission check and address computation as a hit.
+
+5.3 Payload word
+----------------
+
+The payload word of an entry is held in the bank's 32x46 SRAM at the entry's
+index. Its fields are listed below.
+
+=======  =============================================
+Bits     Field
+=======  =============================================
+7:0      device ID
+31:8     device base, in units
+32       read permission
+33       write permission
+40:34    check bits ``c[6:0]``
+45:41    written 0, not checked
+=======  =============================================
+
+The device address of a hit is
+``resp_addr = {device_base + (ua - entry.base), req_addr[21:0]}``, with the
+upper field computed modulo 2^24. A read needs bit 32 and a write
+(``req_write`` = 1) needs bit 33, or the response carries fault 4.
+
+5.4 SEC-DED code
+----------------
+
+The code is an extended Hamming code over the 34 data bits ``d[33:0]`` (payload
+bits 33:0) with seven check bits. Each data bit ``d[i]`` is given a 6-bit
+position code ``p(i)``, the i-th integer in increasing order from 3 upward that
+is not a power of two. The positions are listed below.
+
+======================  ====================
+Data bits               Positions ``p(i)``
+======================  ====================
+``d[0]`` to ``d[3]``    3, 5, 6, 7
+``d[4]`` to ``d[10]``   9 to 15
+``d[11]`` to ``d[25]``  17 to 31
+``d[26]`` to ``d[33]``  33 to 40
+======================  ====================
+
+Check bit ``c[j]`` (j = 0 to 5) is the XOR of every ``d[i]`` whose ``p(i)`` has
+bit j set. ``c[6]`` is the XOR of all data bits and of ``c[0]`` to ``c[5]``.
+
+On a read the syndrome ``s[5:0]`` is the recomputed ``c[5:0]`` XOR the stored
+``c[5:0]``, and the parity error ``pe`` is the XOR of all 41 stored bits. The
+word is decoded as listed below.
+
+==================================  ======  ==========================================
+Syndrome                            ``pe``  Result
+==================================  ======  ==========================================
+0                                   0       clean
+``p(i)`` for some i                 1       correctable, ``d[i]`` is flipped
+0 or a power of two                 1       correctable, a check bit is in error and
+                                            the data are correct
+any nonzero value                   0       uncorrectable
+41 to 63                            1       uncorrectable
+==================================  ======  ==========================================
+
+A correctable error is corrected, counted in ``CORR_COUNT``, and the response is
+normal. An uncorrectable error returns fault 6, is counted in ``UNCORR_COUNT``,
+and clears the entry's valid bit. The clear can take effect a few cycles later,
+which is safe because removing a cache entry only causes a miss. An
+uncorrectable error takes precedence over the permission check. Only hits are
+checked and counted. Fills answer from the payload they carry.
+
+Errors are injected through ``ERR_INJECT``. Bit 0 flips data bit 0 of the next
+fill's SRAM word, and bit 1 flips data bits 0 and 1. The bits are cleared by
+that fill's SRAM write. The fill's response is computed from the true payload,
+and the next lookup that hits the entry sees the error.
+
+6 Fault codes
+=============
+
+``resp_fault`` carries one of the codes below. With a nonzero code,
+``resp_addr`` and ``resp_device`` are 0.
+
+=====  ==================================================================
+Code   Meaning
+=====  ==================================================================
+0      none
+1      window disabled
+2      address beyond the tree size
+3      no translation (invalid entry, bad root, bad leaf length, request
+       outside the leaf, tree too deep)
+4      permission (read without R, write without W)
+5      table read error (``tbl_resp_error`` on any read of the walk)
+6      payload uncorrectable (double-bit error on a hit)
+=====  ==================================================================
+
+7 Misses and table walks
+========================
+
+7.1 Pending buffer and replay
+-----------------------------
+
+A lookup that misses is written at R6 into the pending buffer, a 128x64
+two-port register file used as a FIFO of 61-bit requests (``write``, ``tag``,
+``window``, ``addr``). When a walker is free it takes the oldest miss and
+replays it through the pipeline first, because an earlier fill may already
+cover it. A replay that hits is answered there. A replay that misses starts the
+walk, with the walker still holding the request, and is not written to the
+pending buffer again. A walk ends in a fill, which answers its request, or in a
+fault, which is answered by a response-only operation.
+
+7.2 Root entry
+--------------
+
+A walk follows the reference document "MMU: Implement reading of the process
+table" (Microwatt), in its process-table read (states ``PROC_TBL_READ`` and
+``PROC_TBL_WAIT``), adapted to units. ``TABLE_BASE`` holds the byte address of
+the root table, and each window register holds an enable bit and a 16-bit root
+index. The walk of a request in window w proceeds as follows.
+
+1. If window w is disabled, the walk ends with fault 1.
+2. The root entry is taken from the root cache, or read at
+   ``TABLE_BASE + 8 * root_index`` (``tbl_req_addr = TABLE_BASE[51:3] + root_index``).
+   A read error ends the walk with fault 5.
+3. If any unit-address bit at or above the tree size s is set (``ua >> s`` /= 0),
+   the walk ends with fault 2.
+4. Levels 1 to 3 are walked as in section 7.3.
+
+The root entry holds the fields below, placed as in the reference.
+
+==============  ====================================================================
+Bits            Field
+==============  ====================================================================
+63              valid (0 gives fault 3)
+62:61, 7:5      tree size ``s = {root[62:61], root[7:5]}``, in unit-address bits
+                (0 to 31, values above 24 taken as 24)
+55:52           must be 0 (else fault 3)
+51:8            top-level table base, byte address bits 51:8 (256-byte aligned)
+4:0             top-level index width ``m`` (0 gives fault 3, as the reference's
+                RPDS = 0 disables the walk, and ``m > s`` gives fault 3)
+==============  ====================================================================
+
+A valid root is installed in the root cache unless the walker has been poisoned
+(section 9.3). The reference carries the table base in bits 55:8. Here the base
+is limited to bits 51:8, because the table port addresses 52-bit byte addresses,
+and bits 55:52 must be 0.
+
+7.3 Level indexing and table entries
+------------------------------------
+
+The walk keeps a count r of the unit-address bits not yet consumed, starting at
+``r = s``. The first level uses the root's table base and width ``m``, and each
+later level uses the base and width of the non-leaf entry above it. At a level
+with table base B and index width w, the steps below are taken.
+
+1. If w = 0 or w > r, the walk ends with fault 3.
+2. The index is ``ua[r-1 : r-w]``, and r becomes r - w.
+3. The walk cache is probed with the key (window, level, ``ua >> r``). A hit
+   supplies the non-leaf entry without a table read.
+4. Otherwise the entry is read at byte address ``B + 8 * index``
+   (``tbl_req_addr = B[51:3] + index``). A read error ends the walk with
+   fault 5.
+
+Table entries are 64 bits wide, and bit 63 is the most significant bit of the
+word on ``tbl_resp_data``. A non-leaf entry holds the fields below.
+
+=======  ==========================================================
+Bits     Field
+=======  ==========================================================
+63       valid (0 gives fault 3)
+62       leaf, 0
+51:8     next-level table base, byte address bits 51:8
+4:0      next-level index width
+=======  ==========================================================
+
+A leaf holds the fields below.
+
+=======  ==========================================================
+Bits     Field
+=======  ==========================================================
+63       valid (0 gives fault 3)
+62       leaf, 1
+61       write permission
+60       read permission
+55:32    device base, in units
+31:8     length, in units
+7:0      device ID
+=======  ==========================================================
+
+Bits not listed are ignored. A non-leaf entry read from the table is written
+into the walk cache with its key, unless the walker has been poisoned. A
+non-leaf entry at level 3 ends the walk with fault 3. A leaf can stand at level
+1, 2 or 3.
+
+7.4 Leaf length rule
+--------------------
+
+A leaf found with r bits remaining stands for the aligned region that starts at
+``ua`` with its low r bits cleared and spans 2^r units (r = 0 gives a region of
+one unit). Its length must be nonzero and at most 2^r, and the requested unit
+must lie inside it (``ua - region_start < length``). Otherwise the walk ends
+with fault 3 and nothing is filled. A leaf that passes fills the range from
+``region_start`` to ``region_start + length - 1`` in window w, with the leaf's
+device ID, device base and permissions, and answers its request with device
+address ``device_base + (ua - region_start)``.
+
+For example, a level-1 leaf over a region of 16 units with length 10 answers a
+request for unit 3 of the region and fills units 0 to 9. A request for unit 12
+of the same region receives fault 3, and so does any request under a leaf of
+length 20 in that region, because such a fill would cover units of the next
+region.
+
+7.5 Table port
+--------------
+
+The table port has one request register (``tbl_req_valid``, ``tbl_req_addr``,
+``tbl_req_id``), loaded from the walkers round robin when it is empty or when it
+transfers at the same edge. ``tbl_req_id`` names the walker, and the responder
+may return responses in any order. Each walker has at most one read outstanding,
+and each read is issued once. ``tbl_resp_ready`` is 1 whenever the core is out
+of reset. A response is captured in a pin register. A response whose ID names a
+walker that is not waiting for a read is dropped.
+
+The table port cannot cancel a read. The block's ``rst_n`` must therefore also
+reset the responder's end of the table port, which drops this port's outstanding
+reads. Without this rule, a walker that starts a new walk after a reset could
+take the response to a read issued before it as its own.
+
+8 Walk cache and root cache
+===========================
+
+The walk cache keeps non-leaf entries in two ways of 256 sets. Each way has a
+256x64 data SRAM, holding the entry, and a 256x32 tag SRAM. The valid bits (512)
+are flops, so that the whole cache is cleared in one cycle. The tag is
+``{level[1:0], window[3:0], consumed[23:0]}`` in bits 29:0, with bits 31:30
+zero, where ``consumed = ua >> r`` is the index bits used up to and including
+the level. The set index is ``consumed[7:0] ^ consumed[15:8] ^ consumed[23:16] ^
+{window, level, 2'b0}``. A probe hits when a way is valid and its tag equals the
+key. An insert takes the first invalid way of the set, else the way named by one
+global round-robin bit. A clear sets all valid bits to 0 in one edge and wins
+over an insert at the same edge. The walkers share one probe and insert port.
+
+The root cache holds one entry for each of the 16 windows in flops (valid, tree
+size, top-level width, top-level base). It is flushed for one window or for all
+as described in section 9.2.
+
+Both caches hold only entries read from the table, so a clear or a flush costs
+only table reads. A walker that has been poisoned inserts nothing and installs
+nothing, so neither cache can hold an entry read before the last invalidation.
+
+9 Invalidation
+==============
+
+9.1 Operation
+-------------
+
+An invalidation names one window or all windows and an inclusive range of unit
+addresses. It enters the pipeline as one operation, granted like a fill. Let e
+be the edge at which it enters R2. At R4 (edge e+2) it clears all overlapping
+entry in all four banks.
+
+9.2 Entry edge
+--------------
+
+The actions below take place together at edge e.
+
+* The walk-cache valid bits are cleared.
+* Every busy walker is poisoned (section 9.3).
+* The cached root of the named window is flushed, or all cached roots when the
+  invalidation names all windows.
+* An invalidation started by a ``TABLE_BASE`` write applies the new value of
+  ``TABLE_BASE``, and one started by a write of ``WINDOW[w]`` applies the new
+  value of that register.
+
+A ``TABLE_BASE`` write starts an invalidation of all windows over the full
+range, and a ``WINDOW[w]`` write starts an invalidation of window w over the
+full range. Because the register changes at the edge of the flush and of the
+poisoning, a root read from the old base or the old root index cannot be
+installed after the flush. This follows the reference document "MMU: Implement
+reading of the process table" (Microwatt), whose description states that a move
+to the process table base or to the process ID clears the cached table entries
+and the translation caches. Flushing the named window's root on an explicit
+invalidation as well allows the fabric manager to replace a window's tree by
+rewriting its root entry in pooled memory and invalidating the window.
+
+9.3 Poisoning
+-------------
+
+A poisoned walker discards the result of any table read, walk-cache probe or
+replay that it has outstanding. It issues nothing from data obtained before edge
+e, drops a fill or response-only request that has not been granted, writes no
+range-cache, walk-cache or root entry from such data, and restarts its walk from
+the window check while still holding its request. Because a walker has at most
+one read outstanding, it waits for the response to a discarded read before it
+issues the first read of the restarted walk. A replay in flight at edge e
+completes normally if it hits, because its response slot was reserved before e.
+If it misses, the walk starts after e. A walker becomes idle at the grant of its
+fill or response-only operation, because the operation carries all its data, so
+a walker is busy in every state between taking a miss and that grant.
+
+9.4 Fill block
+--------------
+
+No fill is granted from the edge at which an invalidation is granted until the
+edge at which it enters R2, inclusive. Without this block, a fill granted two
+edges after an invalidation would enter R2 behind it, write its entry at R4
+after the invalidation's clear, and restore a translation from the old table
+that later lookups would hit. Fills granted before the invalidation go ahead of
+it in order, and the invalidation clears them at its R4 if they overlap. A fill
+request that is waiting at edge e belongs to a poisoned walker and is dropped.
+
+9.5 Completion
+--------------
+
+An invalidation completes at the first edge at which the three conditions below
+hold.
+
+* Its operation has passed R4.
+* Every table read outstanding at edge e (issued, or waiting in the table
+  request register) has returned.
+* Every response reserved before edge e (lookups accepted before e, operations
+  granted before e, and entries already in the queue) has left the response port
+  or has been freed by a miss.
+
+No translation from the old table can leave the block after completion.
+Completion sets ``INV_STATUS.done`` and adds one to the count of completed
+invalidations.
+
+9.6 Holding of the next invalidation
+------------------------------------
+
+A new invalidation (``INV_START``, ``TABLE_BASE`` or ``WINDOW[w]`` write) is
+performed only when the previous one has completed and all walks that it
+poisoned has ended. Until then the register write that would start it is not
+performed. The crossing access stays held in the core without an acknowledge,
+and ring frames addressed to this block leave marked as not accepted.
+``INV_STATUS.busy`` stays 1 from the start until both conditions hold. A fabric
+manager that polls ``INV_STATUS`` before each write that starts an invalidation
+does not meet the hold.
+
+The hold keeps misses moving under repeated invalidations. With a table read of
+400 ns, a three-level walk takes 1,200 ns, and an invalidation every 1,000 ns
+would otherwise restart each walk before it ends, so that no miss finishes and
+the pending buffer fills until the request port blocks. With the hold, every
+walk restarted by one invalidation ends before the next is performed.
+
+10 Configuration ring
+=====================
+
+10.1 Frames
+-----------
+
+The ring node passes 16-bit words from ``ring_in`` to ``ring_out`` with one
+cycle of delay. A frame is five words on consecutive ``ring_clk`` cycles with
+``ring_in_valid`` = 1 (a header and data bits 15:0, 31:16, 47:32 and 63:48),
+followed by at least one idle cycle. The header fields are listed below.
+
+=======  ==============================================================
+Bits     Field
+=======  ==============================================================
+15:12    hop count
+11       write (1) or read (0)
+10       not accepted, set by the target
+9        read data valid, set by the target of a read frame
+8        0
+7:0      register address
+=======  ==============================================================
+
+Each node forwards the header with the hop count decremented. The node that
+receives it with hop count 1 is the target. A header that arrives with hop count
+0 is forwarded with hop count 15 and not taken. A node accepts a header only
+after it has seen an idle cycle since its reset ended and since the last frame
+ended. A frame cut short (``ring_in_valid`` falling before the last data word)
+is discarded without an access. A word that arrives while the node has not seen
+the idle cycle is forwarded but not taken as a header, so a data word cannot
+cause a false write after a node has lost its place in a frame.
+
+10.2 Accesses and split reads
+-----------------------------
+
+Registers are 64 bits wide and live in the core domain. The ring side holds a
+request and its data stable and toggles a request flag, which crosses to the
+core through a two-stage synchronizer. The core performs the access and returns
+an acknowledge toggle. The round trip takes about four ring cycles, longer than
+the data words of a frame take to pass, so reads are split. A write frame
+carries its data in the data words, and the write is handed to the crossing
+after the last of them. A read frame starts a fetch of the addressed register
+and carries out, in its data words, the value of this node's previous fetch,
+with header bit 9 set when that fetch has completed and not yet been returned. A
+read of a register therefore takes two read frames. A frame that finds the
+crossing busy, the core in reset or a held invalidation leaves with header bit
+10 set and nothing done, and must be sent again.
+
+10.3 Register map
+-----------------
+
+The registers are summarized below. Their fields are given in the Kyneton-RTW
+interface specification, section 6.
+
+==============  ===================  =======  ==================================================
+Address         Register             Access   Use
+==============  ===================  =======  ==================================================
+0x00            ``TABLE_BASE``       RW       root table address; a write starts an invalidation
+                                              of all windows
+0x01 to 0x03    ``INV_WINDOW``,      RW       window, base and limit of the next invalidation
+                ``INV_BASE``,
+                ``INV_LIMIT``
+0x04            ``INV_START``        WO       a write starts the invalidation
+0x05            ``INV_STATUS``       RO       busy, done and count of completed invalidations
+0x06            ``ERR_INJECT``       RW       payload error injection
+0x08 to 0x0A    error counters       RO       correctable, uncorrectable, table read errors
+0x10 to 0x1F    ``WINDOW[0..15]``    RW       enable and root index; a write starts an
+                                              invalidation of that window
+==============  ===================  =======  ==================================================
+
+11 Memories
+===========
+
+Nine SRAMs are used, all ASAP7 fakeram views with typical-only timing. Each sits
+behind a wrapper module. They are listed below.
+
+=====================  ======================  =====  =============  ======
+Use                    Macro                   Count  Size (um)      Ports
+=====================  ======================  =====  =============  ======
+Payload, one per bank  ``fakeram_32x46``       4      6.08 x 11.20   1RW
+Pending buffer         ``fakeregfile_128x64``  1      8.36 x 33.60   1R1W
+Walk-cache data        ``fakeram_256x64``      2      16.72 x 42.00  1RW
+Walk-cache tags        ``fakeram7_256x32``     2      8.36 x 42.00   1RW
+=====================  ======================  =====  =============  ======
+
+Their signal and supply pins are all on one edge, on M4. The shipped models of
+the register file and of some fakerams do not match their LEF, so the project
+keeps its simulation models of all four macros. Each input pin of a macro
+needs about 50 ps of hold margin at each corner, which takes about five delay
+buffers in front of the pin.
+
+12 Scan and clock gating
+========================
+
+Every flop is scanned. Synthesis maps to ``DFFHQNx1`` to ``DFFHQNx3``
+(``DFFHQx4`` has no scan equivalent), and a flow script replaces them with
+``SDFHx1`` family cells and stitches 16 chains by placement. Chains 0 to 14 are
+on ``clk`` and are balanced to within one flop. Chain 15 is on ``ring_clk`` and
+holds the ring domain. No chain ends on the first stage of a synchronizer. With
+about 10,300 flops at ``ENTRIES`` = 24, all but a few hundred of them on
+``clk``, each ``clk`` chain holds about 690 flops and shifts in about 7 us at
+100 MHz.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind a wrapper, with ``SE`` tied
+to ``scan_en``, so gated registers shift too. There is one gate for the data
+flops of each range-cache entry (the valid bit stays on the free clock), one for
+the wide data registers of each walker, and one for each large configuration
+register (``TABLE_BASE`` and each ``WINDOW``). The clock tree is built below
+each gate, because one ICGx1 driving the 53 data flops of an entry (about 25 fF)
+would give a clock slew far above the 60 ps limit.
+
+13 Floorplan
+============
+
+13.1 Outline
+------------
+
+The die is a 3:2 rectangle at 50% utilization. Standard cells need about
+6,900 um2 (46,000 cells at about 0.15 um2 each) and the SRAMs 2,660 um2, so the
+core needs about 19,100 um2, which gives about 170 x 113 um. The outline is to
+be derived again at RTL freeze from the synthesized cell count.
+
+13.2 Placement
+--------------
+
+The data flow west to east through the southern part of the core, and the miss
+path occupies a band along the north edge. The band is about 48 um tall, the 42
+um of the walk-cache SRAMs and about 6 um below them for routing, which leaves
+65 um for four bank strips of about 16 um each. The regions are placed as listed
+below.
+
+=========================  ======================================================
+Region                     Placement
+=========================  ======================================================
+Bank strips 0 to 3         horizontal strips about 16 um tall, stacked south of
+                           the north band with bank 0 to the south, each running
+                           from the request registers at the west edge to its
+                           payload SRAM
+Payload SRAMs              a column at the east end of the strips, one SRAM
+                           (11.2 um tall) in each strip, pins facing west
+Response datapath, queue   east of the SRAM column, with the queue at the east
+                           pins
+Walk-cache SRAMs           side by side along the north edge, west of the
+                           centre, flush with the core edge
+Pending buffer             beside the walk-cache SRAMs, flush with the north edge
+Walkers, root cache,       north-east corner
+table-port registers
+Ring node, crossing        south-east, next to the ring pins
+=========================  ======================================================
+
+A channel of about 6 um is left in front of each SRAM pin edge for the hold
+buffers of its inputs. The four walk-cache SRAMs (50.2 um of macro width) and
+the pending buffer (8.4 um), each with its channel, take about 89 um of the band
+from the west edge. The miss-path logic (about 15,000 cells, 2,250 um2) fills
+the remaining 81 um of the band, which puts the band at about 57% utilization
+and the bank strips at about 45%.
+
+The response datapath and queue (about 6,000 cells, 900 um2 at 50%
+utilization over the 65 um of the strips) need about 28 um of width, so the
+payload SRAM column stands about 28 um from the east edge, with its 6 um channel
+on its west side. The figures of this section follow the cell estimates of
+section 16 and will be replaced by the first synthesis.
+
+13.3 Pins
+---------
+
+Request pins are on the west edge. Response pins take only the southern two
+thirds of the east edge (75 um), next to the queue. Table-port pins take the
+eastern half of the north edge (85 um), next to the table-port registers. Ring,
+clock, reset and scan pins are on the south edge, with ``clk`` at its middle and
+the ring pins near the ring node. The pin order is given in the Kyneton-RTW
+integration notes.
+
+13.4 Revision B provisions
+--------------------------
+
+Revision B moves the table-port pins to the northern third of the east edge (38
+um) and tightens the request input budget to 555 ps and the response output
+budget to 600 ps. The base provides for it. The response pins already leave the
+northern third free, and the table-port registers in the north-east corner lie
+within about 40 um of both pin places. The 124 table-port pins then stand about
+0.3 um apart, which the M4 and M6 tracks (0.048 and 0.064 um pitch) allow. The
+request and response registers sit at their pins, so the tighter budgets leave
+at least 478 ps inside the block (section 2) and need no logic change.
+
+14 Clock tree
+=============
+
+The clock tree of ``clk`` must keep insertion delay at or below 350 ps and skew
+at or below 80 ps, to balance with the neighbouring port blocks. ``clk`` enters
+at the middle of the south edge, so the farthest sink, in the north-west corner,
+is about 85 + 113 = 198 um away along the routes. ``ring_clk`` enters beside the
+ring node and drives only the ring domain. The tree is built below each clock
+gate.
+
+15 Power grid
+=============
+
+15.1 Grid
+---------
+
+Signals use M1 to M7, and M8 and M9 carry only power. The grid is built from the
+layers below, with VDD and VSS straps alternating on each layer. Over the SRAMs,
+M5, M6 and M7 are laid at a finer pitch, because the payload SRAMs draw 3 mW
+each from 68 um2. The effective sheet resistance of a strap layer for one rail
+is the layer's sheet resistance times the pitch over the width. Sheet
+resistances are the kit's extraction values rounded up, with M8 and M9 taken at
+0.4 ohm per square.
+
+=======  ==========  ==========  =====================  ==========  ============
+Layer    Direction   Width (um)  Pitch per rail (um)    ohm/sq      Effective
+                                                                    ohm/sq
+=======  ==========  ==========  =====================  ==========  ============
+M1, M2   horizontal  0.018       0.54 (rails)           0.56, 0.53  15 ohm/um
+                                                                    (rail pair)
+M5       vertical    0.12        5.4 (1.08 over SRAMs)  0.46        20.7 (4.1)
+M6       horizontal  0.288       5.4 (2.7 over SRAMs)   0.38        7.1 (3.6)
+M7       vertical    0.544       5.4 (2.7 over SRAMs)   0.40        4.0 (2.0)
+M8       horizontal  1.6         8.0                    0.40        2.0
+M9       vertical    1.6         8.0                    0.40        2.0
+=======  ==========  ==========  =====================  ==========  ============
+
+The M8 and M9 straps form the block's supply pins. A 16 um pad of one rail
+covers two of that rail's M9 straps over their full 16 um.
+
+15.2 IR-drop estimate
+---------------------
+
+The static drop must stay at or below 2% of each rail, 12.6 mV at 0.63 V (SS).
+This section estimates it before the grid is built. The figure is an estimate,
+and it is replaced by the sign-off drop analysis of the built grid.
+
+The nine SRAMs are counted at 3 mW each (27 mW) and the logic at 10 mW, its
+lower bound. The 37 mW draw 58.7 mA from each rail, 1.93 W/mm2 over the 19,210
+um2 core (the SRAMs alone 1.41 W/mm2). Each rail is fed from bumps on a 50 um
+pitch, so one bump serves 2,500 um2. The worst bump cell is one that holds three
+payload SRAMs (9 mW) with logic at the average density of 0.60 W/mm2 around
+them, which gives 10.4 mW or 16.5 mA for each rail. An average cell carries 7.6
+mA.
+
+The drop is the sum of two terms. The first is the spreading drop in the M8 and
+M9 mesh from the bump to the edge of its cell. The cell is taken as a disc of
+radius b = 28.2 um with uniform load and fed over an inner radius a, which gives
+``dV = R I / (2 pi) * (ln(b/a) - (1 - a^2/b^2) / 2)`` with R = 2.0 ohm per
+square. A 16 um pad that feeds two straps over 16 x 8 um acts as a = 6 um. A
+single feed point in a mesh of 8 um pitch acts as a = 0.2 x 8 = 1.6 um. The
+second term is the drop through M7, M6, M5 and their vias to the densest load,
+the payload SRAM (70 uA/um2), fed from M8 straps 8 um apart. Via resistances are
+the kit's (8.2 ohm per V6 or V7 cut, 11.8 ohm per V4 or V5 cut), with 56 cuts at
+each M7-M8 crossing, 6 at each M6-M7 crossing, 4 at each M5-M6 crossing and 1 at
+each M4-M5 crossing. The terms are listed below, the local ones for the 4.8 mA
+that one payload SRAM draws from each rail.
+
+==================================================  ============  ==============
+Term                                                Pad feed      One feed point
+==================================================  ============  ==============
+M8 and M9 spreading, worst cell (16.5 mA)           5.6 mV        12.4 mV
+M7 and M5 from M8 to the SRAM                       0.75 mV       0.75 mV
+V7 (2 crossings)                                    0.35 mV       0.35 mV
+V6 (8 crossings)                                    0.81 mV       0.81 mV
+V5 (20 crossings)                                   0.70 mV       0.70 mV
+V4 to the SRAM's M4 pins (70 crossings)             0.80 mV       0.80 mV
+M6 and M5 segments between crossings                0.53 mV       0.53 mV
+Total                                               9.6 mV        16.4 mV
+Share of 0.63 V                                     1.5%          2.6%
+==================================================  ============  ==============
+
+In logic away from the SRAMs, at three times the average logic density, the path
+from M8 to the M1 rails adds only 0.9 mV, most of it in the single-cut stacks
+from M5 down to M2. Each further 10 mW of logic adds about 0.75 mV to the
+spreading term. The estimate agrees with a comparable ASAP7 grid that read 2.7%
+with one feed point per bump and 1.3% with pad footprints at 1.6 W/mm2, which,
+scaled to 1.93 W/mm2, give 3.3% and 1.6%. The limit is therefore met with pad
+feeding, with about 3 mV of margin, and not with one feed point per bump. The
+finer straps over the SRAMs are needed as well. At the 5.4 um pitch, only one M5
+strap of each rail would cross a payload SRAM, and the V4 and V5 cuts alone
+would drop about 11 mV.
+
+16 Size
+=======
+
+The synthesized cells, without buffers and ties, are estimated below for
+``ENTRIES`` = 24. These figures will be replaced by the first synthesis.
+
+==================================================  ======  ======
+Unit                                                Flops   Cells
+==================================================  ======  ======
+Range-cache banks (4 x 24 entries, match flops,     5,200   22,000
+comparators, encoders)
+Pipeline, payload select, SEC-DED, translate,       1,200   6,000
+response queue
+Pending buffer control, 8 walkers, root cache,      3,300   15,000
+walk-cache control
+Invalidation, configuration registers, ring node,   600     3,000
+crossing
+Total                                               10,300  46,000
+==================================================  ======  ======
+
+One more entry in each bank costs about 900 cells and 216 flops (54 flops for
+each of four entries: valid, window, base, limit and match). ``ENTRIES`` is set
+after the first synthesis to the value in 16 to 28 whose cell count comes
+nearest to 50,000. With the estimates above that is 28, at about 49,600 cells
+and 11,200 flops. Standard cells then need about 7,400 um2, the core about
+20,200 um2 and the outline about 174 x 116 um, and each ``clk`` chain holds
+about 740 flops. The outline and the chain lengths are to be derived again at
+RTL freeze. SLVT cells must stay at or below 32% of all cells.
+
+17 Model checking
+=================
+
+The invalidation and fill ordering forms a loop between the walkers and the fill
+path that added pipeline stages cannot remove, so it is model-checked with two
+Murphi models. One covers the messages between the request port, the walkers,
+the table port and the invalidation control, and one covers the pipeline cycle
+by cycle with the grant stages, R2 to R4 and the response queue.
+
+**Placeholder for the results of make model.** The results of both models, the
+decisions they forced and what each model leaves out are recorded in the README
+of the model directory, and are to be summarized in this section.
