@@ -58,12 +58,27 @@
   ],
   "bench": {
     "top": "kyneton_rtw_tb",
-    "files": [],
+    "files": [
+      "model/krtw_model_pkg.sv",
+      "tb/krtw_tb_pkg.sv",
+      "tb/krtw_tb_tests_pkg.sv",
+      "tb/kyneton_rtw_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=cold +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=fill_inval +seed=4",
+      "+test=rewrite +seed=5",
+      "+test=faults +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=ring_reset +seed=8",
+      "+test=registers +seed=9",
+      "+test=inval_storm +seed=10",
+      "+test=walk_key +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,7 +7,7 @@ module krtw_bank
   import krtw_pkg::*;
   import krtw_lookup_pkg::*;
 #(
-  parameter int ENTRIES = 24
+  parameter int ENTRIES = 16
 ) (
   input  logic                  clk,
   input  logic                  rst,

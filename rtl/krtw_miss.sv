@@ -97,7 +97,7 @@ module krtw_miss
   logic [1:0]             walker_level [WALKERS];
   logic [4:0]             walker_remaining [WALKERS];
   logic [4:0]             walker_width [WALKERS];
-  logic [UNIT_W-1:0]      walker_consumed [WALKERS];
+  logic [UNIT_W-1:0]      walker_prefix [WALKERS];
   logic [TBL_ADDR_W-1:0]  walker_address [WALKERS];
   logic [43:0]            walker_base [WALKERS];
 
@@ -170,7 +170,7 @@ module krtw_miss
       .level          (walker_level[k]),
       .remaining      (walker_remaining[k]),
       .width          (walker_width[k]),
-      .consumed       (walker_consumed[k]),
+      .prefix         (walker_prefix[k]),
       .table_address  (walker_address[k]),
       .poisoned       (poisoned[k]),
       .stale_read     (stale_read[k])
@@ -241,7 +241,7 @@ module krtw_miss
     .insert     (cache_insert),
     .window     (walker_window),
     .level      (walker_level),
-    .consumed   (walker_consumed),
+    .prefix     (walker_prefix),
     .next_base  (walker_base),
     .next_width (walker_width),
     .grant      (cache_grant),

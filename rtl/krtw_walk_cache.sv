@@ -15,7 +15,7 @@ module krtw_walk_cache
   input  logic [WALKERS-1:0]     insert,
   input  logic [WINDOW_W-1:0]    window [WALKERS],
   input  logic [1:0]             level [WALKERS],
-  input  logic [UNIT_W-1:0]      consumed [WALKERS],
+  input  logic [UNIT_W-1:0]      prefix [WALKERS],
   input  logic [43:0]            next_base [WALKERS],
   input  logic [4:0]             next_width [WALKERS],
   output logic [WALKERS-1:0]     grant,
@@ -89,9 +89,9 @@ module krtw_walk_cache
     .grant_index (selected)
   );
 
-  assign selected_set = consumed[selected][7:0]
-                      ^ consumed[selected][15:8]
-                      ^ consumed[selected][23:16]
+  assign selected_set = prefix[selected][7:0]
+                      ^ prefix[selected][15:8]
+                      ^ prefix[selected][23:16]
                       ^ {window[selected], level[selected], 2'b00};
 
   // ==========================================================================
@@ -101,7 +101,7 @@ module krtw_walk_cache
   always_ff @(posedge clk) begin
     if (eligible != '0) begin
       ram_address  <= selected_set;
-      ram_key      <= {level[selected], window[selected], consumed[selected]};
+      ram_key      <= {level[selected], window[selected], prefix[selected]};
       ram_base     <= next_base[selected];
       ram_width    <= next_width[selected];
       probe_walker <= selected;

@@ -64,7 +64,7 @@ module krtw_walker
   output logic [1:0]             level,
   output logic [4:0]             remaining,
   output logic [4:0]             width,
-  output logic [UNIT_W-1:0]      consumed,
+  output logic [UNIT_W-1:0]      prefix,
   output logic [TBL_ADDR_W-1:0]  table_address,
 
   // Invalidation tracking
@@ -125,6 +125,7 @@ module krtw_walker
 
   logic                   data_enable;
   logic                   gated_clk;
+  logic [UNIT_W-1:0]      consumed;
 
   function automatic logic [UNIT_W-1:0] low_mask(input logic [4:0] bits);
     for (int i = 0; i < UNIT_W; i++) begin
@@ -400,8 +401,11 @@ module krtw_walker
         remaining <= remaining - width;
       end
 
+      // The walk-cache key keeps the consumed bits in place: index widths can
+      // differ between subtrees, so right-aligned bits alone are ambiguous.
       LEVEL_KEY: begin
         consumed <= unit_address >> remaining;
+        prefix   <= region_start;
       end
 
       PROBE_REQUEST: begin

@@ -6,7 +6,7 @@
 module kyneton_rtw
   import krtw_pkg::*;
 #(
-  parameter int ENTRIES = 24
+  parameter int ENTRIES = 16
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
