@@ -962,6 +962,8 @@ package krtw_tb_pkg;
       ring_edge            = 0;
       reset_n         = 0;
       driven_reset_n  = 0;
+
+      // Unknown at power-up, taken as released as in the core domain
       stage1          = 1;
       stage2          = 1;
       stage3          = 1;
@@ -1185,6 +1187,10 @@ package krtw_tb_pkg;
       cycle          = 0;
       core_reset_n   = 0;
       driven_reset_n = 0;
+
+      // The synchronizer starts unknown at power-up. Taking it as released
+      // judges the ports from the second edge after rst_n is first sampled
+      // low, once the reset has acted whatever the flops held.
       stage1         = 1;
       stage2         = 1;
       stage3         = 1;

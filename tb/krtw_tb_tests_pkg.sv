@@ -1905,12 +1905,154 @@ package krtw_tb_tests_pkg;
       env.expect_register(REG_INV_BASE, 64'h00AA_5500, "ring_reset: register named by a broken frame");
       env.expect_register(REG_INV_LIMIT, 64'h0055_AA00, "ring_reset: register named by a broken frame's data");
 
+      // Ring resets around the start of a held WINDOW write
+      held_writes_under_ring_reset();
+
       // Core untouched
       read_all_registers("ring_reset: registers at the end");
       for (int i = 0; i < 200; i++) begin
         void'(random_request());
       end
       env.drain();
+    endtask
+
+    // A WINDOW write waits in the crossing behind an invalidation, which stays
+    // busy until the walk it poisoned ends. The ring is reset and the last
+    // table read of that walk is let go a set time later. The write is either
+    // performed with its own invalidation or dropped. A dropped write whose
+    // invalidation had already started still runs that invalidation, so the
+    // count rises by one or two, and by two whenever the register changed.
+    task automatic reset_during_held_write(leaf_t target, int offset, ref int outcomes [3]);
+      ring_frame frame;
+      bit [63:0] status;
+      bit [63:0] seen;
+      bit [63:0] previous;
+      bit [63:0] value;
+      int        count_before;
+      int        completed;
+      int        polls;
+
+      // Range out of the cache, then a walk held at its leaf read
+      env.repeat_invalidation();
+      env.wait_invalidations();
+      env.responder.hold[target.address] = 1;
+      void'(env.send_leaf(target));
+      while (env.responder.held_reads(target.address) == 0) begin
+        env.wait_cycles(1);
+      end
+
+      // Invalidation that poisons the walk, and the write behind it
+      count_before = env.registers.invalidations_started;
+      env.repeat_invalidation();
+      previous = env.registers.window[3];
+      value    = {47'd0, 1'b1, (previous[15:0] == 16'd17) ? 16'd117 : 16'd17};
+      env.lock_ring();
+      env.wait_ring_cycles(8);
+      frame = env.ring.send_access(1, 1'b1, REG_WINDOW_FIRST + 8'd3, value);
+      env.wait_frame(frame);
+      if (!frame.returned || frame.back[0][10]) begin
+        bench_error($sformatf("ring_reset: WINDOW write refused with only an invalidation busy (offset %0d)", offset));
+      end
+
+      // The restarted walk held at its leaf read, whose return ends it
+      env.responder.let_go(target.address, env.cycle + 1);
+      env.responder.hold[target.address] = 1;
+      while (env.responder.held_reads(target.address) != 0) begin
+        env.wait_cycles(1);
+      end
+      while (env.responder.held_reads(target.address) == 0) begin
+        env.wait_cycles(1);
+      end
+
+      // Ring reset, and the read let go a set time after it
+      env.ring.reset_n = 0;
+      env.wait_ring_cycles(1);
+      fork
+        begin
+          env.wait_ring_cycles(1 + offset % 3);
+          env.ring.reset_n = 1;
+        end
+        begin
+          env.wait_cycles(offset);
+          env.responder.let_go(target.address, env.cycle + 1);
+        end
+      join
+      env.unlock_ring();
+
+      // Outcome once nothing is busy
+      polls = 0;
+      do begin
+        env.ring_read(REG_INV_STATUS, status);
+        polls++;
+      end while ((status[0] || !status[1] || status[15:8] == 8'(count_before)) && polls < 400);
+      if (polls >= 400) begin
+        bench_error($sformatf("ring_reset: invalidations not complete after a held write and a ring reset (INV_STATUS %016h)",
+                              status));
+      end
+      completed = int'(8'(status[15:8] - 8'(count_before)));
+      env.ring_read(REG_WINDOW_FIRST + 8'd3, seen);
+      if (completed < 1 || completed > 2) begin
+        bench_error($sformatf("ring_reset: %0d invalidations completed for an INV_START and one held WINDOW write (offset %0d)",
+                              completed, offset));
+      end
+      if (seen == value) begin
+        outcomes[0]++;
+        if (completed != 2) begin
+          bench_error($sformatf("ring_reset: WINDOW 3 written without its invalidation (offset %0d)", offset));
+        end
+      end else if (seen == previous) begin
+        outcomes[completed == 2 ? 1 : 2]++;
+      end else begin
+        bench_error($sformatf("ring_reset: WINDOW 3 reads %016h after a held write of %016h over %016h (offset %0d)", seen,
+                              value, previous, offset));
+      end
+
+      // Bookkeeping from what was seen
+      if (completed == 2) begin
+        env.registers.invalidations_started++;
+      end
+      if (seen == value) begin
+        env.registers.window[3] = value;
+        env.registers.apply(env.history.newest());
+      end
+      env.wait_invalidations();
+      env.drain();
+    endtask
+
+    task automatic held_writes_under_ring_reset();
+      table_image image;
+      leaf_t      target;
+      int         outcomes [3];
+      int         latency_min;
+      int         latency_max;
+
+      // Root index 117 holds a copy of window 3's root, so both values translate alike
+      image = env.history.change();
+      image.write(table_builder::entry_of(ROOT_TABLE_BYTE, 117), image.read(table_builder::entry_of(ROOT_TABLE_BYTE, 17)));
+      env.history.complete(env.history.newest_version());
+
+      env.write_register(REG_INV_WINDOW, 64'd3);
+      env.registers.write(REG_INV_WINDOW, 64'd3);
+      env.write_register(REG_INV_BASE, 64'd0);
+      env.registers.write(REG_INV_BASE, 64'd0);
+      env.write_register(REG_INV_LIMIT, 64'hFF_FFFF);
+      env.registers.write(REG_INV_LIMIT, 64'hFF_FFFF);
+      latency_min = env.responder.latency_min;
+      latency_max = env.responder.latency_max;
+      env.responder.latency_min = 6;
+      env.responder.latency_max = 6;
+      target   = env.builder.pick_leaf(4'd3);
+      outcomes = '{0, 0, 0};
+      for (int offset = 0; offset < 48; offset++) begin
+        reset_during_held_write(target, offset, outcomes);
+      end
+      env.responder.latency_min = latency_min;
+      env.responder.latency_max = latency_max;
+      $display("ring_reset: held WINDOW writes under a ring reset: %0d performed, %0d dropped after their invalidation started, %0d dropped before",
+               outcomes[0], outcomes[1], outcomes[2]);
+      if (outcomes[0] == 0 || outcomes[1] == 0 || outcomes[2] == 0) begin
+        bench_error("ring_reset: the ring resets did not reach all three outcomes of a held WINDOW write");
+      end
     endtask
 
     // ========================================================================

@@ -21,8 +21,23 @@ module kyneton_rtw_tb;
   real clk_high_ns;
   real clk_low_ns;
 
-  logic clk;
-  logic ring_clk;
+  logic clk      = 1'b0;
+  logic ring_clk = 1'b0;
+
+  // Rising edges so far; a falling edge is a bench step only after a new one,
+  // because a random start can give a falling edge at time 0
+  longint clk_rises         = 0;
+  longint clk_rises_stepped = 0;
+  longint ring_rises         = 0;
+  longint ring_rises_stepped = 0;
+
+  always @(posedge clk) begin
+    clk_rises++;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_rises++;
+  end
 
   initial begin
     period_ns = 1.111;
@@ -31,7 +46,6 @@ module kyneton_rtw_tb;
     // Whole picoseconds, so that the period stays exact
     clk_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
     clk_low_ns  = $floor(period_ns * 1000.0 + 0.5) / 1000.0 - clk_high_ns;
-    clk = 1'b0;
     forever begin
       #(clk_low_ns);
       clk = 1'b1;
@@ -41,7 +55,6 @@ module kyneton_rtw_tb;
   end
 
   initial begin
-    ring_clk = 1'b0;
     #(RING_PHASE_NS);
     forever begin
       ring_clk = 1'b1;
@@ -55,31 +68,31 @@ module kyneton_rtw_tb;
   // Design
   // ==========================================================================
 
-  logic        rst_n;
-  logic        ring_rst_n;
-  logic        req_valid;
+  logic        rst_n          = 1'b0;
+  logic        ring_rst_n     = 1'b0;
+  logic        req_valid      = 1'b0;
   logic        req_ready;
-  logic [45:0] req_addr;
-  logic [3:0]  req_window;
-  logic [9:0]  req_tag;
-  logic        req_write;
+  logic [45:0] req_addr       = '0;
+  logic [3:0]  req_window     = '0;
+  logic [9:0]  req_tag        = '0;
+  logic        req_write      = 1'b0;
   logic        resp_valid;
-  logic        resp_ready;
+  logic        resp_ready     = 1'b0;
   logic [9:0]  resp_tag;
   logic [45:0] resp_addr;
   logic [7:0]  resp_device;
   logic [2:0]  resp_fault;
   logic        tbl_req_valid;
-  logic        tbl_req_ready;
+  logic        tbl_req_ready  = 1'b0;
   logic [48:0] tbl_req_addr;
   logic [2:0]  tbl_req_id;
-  logic        tbl_resp_valid;
+  logic        tbl_resp_valid = 1'b0;
   logic        tbl_resp_ready;
-  logic [63:0] tbl_resp_data;
-  logic [2:0]  tbl_resp_id;
-  logic        tbl_resp_error;
-  logic        ring_in_valid;
-  logic [15:0] ring_in_data;
+  logic [63:0] tbl_resp_data  = '0;
+  logic [2:0]  tbl_resp_id    = '0;
+  logic        tbl_resp_error = 1'b0;
+  logic        ring_in_valid  = 1'b0;
+  logic [15:0] ring_in_data   = '0;
   logic        ring_out_valid;
   logic [15:0] ring_out_data;
   logic [15:0] scan_out;
@@ -127,30 +140,13 @@ module kyneton_rtw_tb;
   bench_env   env;
   bench_tests tests;
 
-  initial begin
-    rst_n          = 1'b0;
-    ring_rst_n     = 1'b0;
-    req_valid      = 1'b0;
-    req_addr       = '0;
-    req_window     = '0;
-    req_tag        = '0;
-    req_write      = 1'b0;
-    resp_ready     = 1'b0;
-    tbl_req_ready  = 1'b0;
-    tbl_resp_valid = 1'b0;
-    tbl_resp_data  = '0;
-    tbl_resp_id    = '0;
-    tbl_resp_error = 1'b0;
-    ring_in_valid  = 1'b0;
-    ring_in_data   = '0;
-  end
-
   // Inputs change at falling edges and outputs are read there, half a cycle
   // away from the rising edges at which both sides sample
   always @(negedge clk) begin
     core_outputs_t outputs;
     core_inputs_t  inputs;
-    if (env != null) begin
+    if (env != null && clk_rises > clk_rises_stepped) begin
+      clk_rises_stepped = clk_rises;
       outputs.req_ready      = req_ready;
       outputs.resp_valid     = resp_valid;
       outputs.resp_tag       = resp_tag;
@@ -181,7 +177,8 @@ module kyneton_rtw_tb;
     bit        in_valid;
     bit [15:0] in_data;
     bit        reset_n;
-    if (env != null) begin
+    if (env != null && ring_rises > ring_rises_stepped) begin
+      ring_rises_stepped = ring_rises;
       env.ring.step(ring_out_valid, ring_out_data, env.cycle, in_valid, in_data, reset_n);
       ring_in_valid = in_valid;
       ring_in_data  = in_data;
