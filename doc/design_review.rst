@@ -8,9 +8,19 @@ Kyneton-RTW design review
 The architecture of Kyneton-RTW was reviewed before design work began, from the
 statement of work and the architecture alone. Each finding was shown with a
 concrete failing case, worked through step by step, and the architecture was
-then corrected. The findings of that review are listed below, with the fix taken
-and the test or run that covers each. A finding stays open until its test or run
-has passed.
+then corrected.
+
+The bench runs named in the tables are the eleven runs of the top-level
+testbench (``workload``, ``cold``, ``backpressure``, ``fill_inval``,
+``rewrite``, ``faults``, ``core_reset``, ``ring_reset``, ``registers``,
+``inval_storm`` and ``walk_key``). All of them passed on the RTL at commit
+88ee29f. The sign-off checks of the bench, of coverage (above 90% of lines and
+of branches) and of mutants (within the limits, with five surviving mutants)
+passed on the same RTL.
+
+The findings of the first review are listed below, with the fix taken and the
+test or run that covers each. A finding stays open until its test or run has
+passed.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +40,8 @@ has passed.
      - high
      - Ten queue slots. ``resp_ready`` advances the queue head in the same
        cycle.
-     - Workload run, ``FIGURE hit_lookups_per_kcycle`` = 1000.
-     - open
+     - Bench run ``workload``, ``FIGURE hit_lookups_per_kcycle`` = 1000.
+     - passed in the bench (commit 88ee29f)
    * - 2
      - ``tbl_req_ready`` or ``resp_ready`` captured in a pin register. The
        output stage learns of the transfer a cycle late and sends the same
@@ -39,10 +49,9 @@ has passed.
      - high
      - The two ready inputs drive their output stage in the same cycle. Every
        other input is registered at its pin.
-     - Run with random ``resp_ready`` and ``tbl_req_ready``. The scoreboard
-       checks one response per tag, and the responder checks that each read
-       arrives once.
-     - open
+     - Bench run ``backpressure``, with random ``resp_ready`` and
+       ``tbl_req_ready``.
+     - passed in the bench (commit 88ee29f)
    * - 3
      - A fill, replay or invalidation takes R2 while a request waits in R1. The
        request enters R2 two cycles late, its hit takes nine cycles, and the
@@ -50,10 +59,9 @@ has passed.
      - high
      - Operations are granted three cycles ahead and clear ``req_ready`` for
        the acceptance edges they would collide with, so R1 always advances.
-     - Run mixing fills and invalidations with back-to-back hits. Every hit
-       latency is asserted to be 7, and ``FIGURE hit_latency_cycles`` is at
-       most 7.
-     - open
+     - Bench run ``fill_inval``, in which every hit latency is asserted to
+       be 7. Bench run ``workload``, ``FIGURE hit_latency_cycles`` = 7.
+     - passed in the bench (commit 88ee29f)
    * - 4
      - Misses have no response slot. Either eight misses hold every slot
        through their walks and block hits, or a walk's response finds the queue
@@ -61,9 +69,8 @@ has passed.
      - high
      - Slots are reserved at acceptance or grant. A miss frees its slot at R6,
        a fill answers its walk at R6, and R6 is the only writer of the queue.
-     - Cold-start run streaming misses over many ranges with hits interleaved.
-       Every tag is answered, and hits continue during walks.
-     - open
+     - Bench run ``cold``.
+     - passed in the bench (commit 88ee29f)
    * - 5
      - A ring read. The header arrives at ring edge h, but the core's value
        reaches the output register only at h+4, so data words 0 to 2 leave
@@ -71,22 +78,20 @@ has passed.
      - high
      - Split reads. A read frame starts a fetch and returns the node's previous
        fetch with a valid flag. A busy crossing marks the frame not accepted.
-     - Ring test that writes and reads back every register, including a read
-       directly behind a write.
-     - open
+     - Bench run ``registers``.
+     - passed in the bench (commit 88ee29f)
    * - 6
      - A walk that has read a level-1 pointer is poisoned, and completion is
        posted three cycles later. The old level-2 table is then used, and the
        walk returns a translation that no version of the table held. Older hits
        in the queue also leave after completion.
      - high
-     - A poisoned walk discards its outstanding read and restarts from the
-       root. Completion waits for every read outstanding at entry and every
-       response reserved before entry.
-     - Murphi message and pipeline models (no response after completion uses an
-       older read). Run that rewrites the table and invalidates during walks,
-       checking every later response against the new table.
-     - open
+     - A poisoned walk waits for its outstanding read, discards it and
+       restarts from the root. Completion waits for every read outstanding at
+       entry and every response reserved before entry.
+     - Bench run ``rewrite``. Murphi message and pipeline models (no
+       response after completion uses an older read).
+     - passed in the bench (commit 88ee29f)
    * - 7
      - ``TABLE_BASE`` is written while a walker fetches a root from the old
        base. The root arrives before the invalidation enters R2 and is
@@ -95,9 +100,8 @@ has passed.
      - The register write, root flush, walk-cache clear and poisoning take
        place at the edge where the invalidation enters R2. A flush wins over an
        install at the same edge.
-     - Murphi pipeline model. Run writing ``TABLE_BASE`` and window registers
-       during root reads.
-     - open
+     - Bench run ``rewrite``. Murphi pipeline model.
+     - passed in the bench (commit 88ee29f)
    * - 8
      - ``rst_n`` is pulsed with a table read outstanding. After the reset, a
        new walk on the same walker number takes the old response as its own and
@@ -105,9 +109,9 @@ has passed.
      - high
      - ``rst_n`` also resets the responder's end of the table port. The block
        drops a response addressed to an idle walker.
-     - Core reset in mid-traffic with reads outstanding. Run that sends a
-       response to an idle walker.
-     - open
+     - Bench run ``core_reset``, with table reads outstanding. A response
+       to an idle walker is also sent in the bench.
+     - passed in the bench (commit 88ee29f)
    * - 9
      - The ready outputs come from registers behind a two-stage reset
        synchronizer, so ``req_ready`` is still 1 at the first edge at which the
@@ -116,20 +120,22 @@ has passed.
      - The ready and valid registers are cleared ahead of the logic, and the
        specification gives the exact edges. The three-stage synchronizer of
        case 19 replaces the clear from the first stage.
-     - Each reset run asserts that no port transfers at an edge at which the
-       logic behind it is in reset, and tests an access in the first cycle
-       after each reset.
-     - open
+     - Bench runs ``core_reset`` and ``ring_reset``, with an access in the
+       first cycle after each reset. The exact reset edges are asserted in
+       every run.
+     - passed in the bench (commit 88ee29f)
    * - 10
      - A core reset shorter than a ring cycle clears the core's acknowledge
        toggle but not the ring side's request toggle, and the held write (a
        window register) is performed again after the reset.
      - high
-     - Reset handshake across the crossing. The side that was reset waits until
-       the other side has cleared its toggle and dropped its held access.
-     - Runs with short and long core resets and with a ring reset alone, each
-       during ring accesses, with the registers read back afterwards.
-     - open
+     - A four-phase handshake on levels across the crossing, so that a reset
+       can only force a level to 0. Each side has a hold flop set by its own
+       reset, and the side that was reset waits until the other side echoes
+       the hold with its level low and its held access dropped.
+     - Bench runs ``core_reset`` and ``ring_reset``, during ring accesses,
+       with the registers read back afterwards.
+     - passed in the bench (commit 88ee29f)
    * - 11
      - The walk-cache SRAMs are 42 um tall, but the northern third of a 113 um
        core is 37.7 um, so they overlap the strip of bank 3.
@@ -137,7 +143,7 @@ has passed.
      - North band of about 48 um and bank strips of about 16 um.
      - First floorplan run, with legal macro placement checked in CI, and the
        layout picture.
-     - open
+     - open, awaits the first placement run
    * - 12
      - The nine SRAMs alone draw 1.4 W/mm2. With one feed point per bump, a
        comparable ASAP7 grid reads 2.7% against the 2% limit.
@@ -146,37 +152,37 @@ has passed.
        finer straps over the SRAMs. The drop is estimated in the specification.
      - Drop estimate in the specification (1.5%). Sign-off drop check in the
        first full run.
-     - open
+     - open, awaits the first sign-off run
    * - 13
      - The sizing rule picks ``ENTRIES`` = 28 (49,600 cells). The outline then
        gives 52.6% utilization, and the chains exceed 700 flops.
      - medium
-     - Outline and chain lengths are derived again from the synthesized count
-       at RTL freeze.
-     - First synthesis count in the run records. Floorplan and scan check in
-       CI.
-     - open
+     - ``ENTRIES`` is set from the first synthesis. Outline and chain
+       lengths are derived again from the synthesized count at RTL freeze.
+     - First synthesis count at ``ENTRIES`` = 24 (commit 85513c4), which
+       sets ``ENTRIES`` to 16 (Kyneton-RTW specification, section 16).
+       Floorplan and scan check in CI.
+     - partly covered, the outline follows at RTL freeze
    * - 14
      - R6 as first drawn put the SEC-DED decode and a 24-bit addition in
        series, about 1,060 ps at RVT before wiring.
      - medium
      - The syndrome moves into R5, and the offset is computed before R6.
      - Placed timing at the slow corner in the run record of the trial netlist.
-     - open
+     - open, awaits the first placement run
    * - 15
      - One ICGx1 driving the 53 data flops of an entry (about 25 fF) gives a
        clock slew far above the 60 ps limit.
      - low
      - The clock tree is built below each gate.
      - Clock slew in the sign-off clock check after the first clock tree.
-     - open
+     - open, awaits the first clock tree run
 
 2 Second review
 ===============
 
 The corrected architecture was reviewed again in the same way. The six cases
-found are listed below. Each fix is part of the specification, and each case
-waits for its test.
+found are listed below. Each fix is part of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -198,10 +204,9 @@ waits for its test.
      - high
      - No fill is granted from the edge at which an invalidation is granted
        until it has entered R2.
-     - Murphi pipeline model. Run that grants invalidations while fills are
-       waiting and checks that no stale translation is returned after
-       completion.
-     - fixed in the specification, test pending
+     - Bench run ``fill_inval``. Murphi models, where breaking the fill
+       block gives a counterexample (fault 1).
+     - fixed, passed in the bench (commit 88ee29f)
    * - 17
      - An explicit invalidation leaves the cached root in place. The fabric
        manager builds a new tree, rewrites the root entry of window 3 in pooled
@@ -210,10 +215,9 @@ waits for its test.
      - high
      - At the edge where any invalidation enters R2, the cached root of the
        named window, or every root for all windows, is flushed.
-     - Run that replaces a window's tree by rewriting its root entry and
-       invalidating the window, checking later responses against the new tree.
-       Murphi message model.
-     - fixed in the specification, test pending
+     - Bench run ``rewrite``. Murphi models, where omitting the flush gives a
+       counterexample (fault 2).
+     - fixed, passed in the bench (commit 88ee29f)
    * - 18
      - A request beyond a leaf's length is translated into memory outside the
        allocation. A level-1 leaf covers an aligned region of 16 units with
@@ -224,9 +228,9 @@ waits for its test.
      - Before the fill is granted, the length must be nonzero and within the
        leaf's region, and the request must lie inside it. Otherwise the walk
        ends with fault 3 and nothing is filled.
-     - Directed runs with length 0, a length above the region and requests
-       beyond the length, checked against the reference model.
-     - fixed in the specification, test pending
+     - Bench runs ``faults`` and ``cold``, checked against the reference
+       model.
+     - fixed, passed in the bench (commit 88ee29f)
    * - 19
      - The port registers read the metastable first stage of the reset
        synchronizer, so a request can be lost. Even without metastability,
@@ -234,9 +238,9 @@ waits for its test.
      - high
      - Three stages. The logic is reset from stage 3, the port registers are
        cleared while stage 2 or stage 3 is low, and only stage 2 reads stage 1.
-     - Reset runs offering a request at every edge around assertion and
-       release. Four-state simulation after reset.
-     - fixed in the specification, test pending
+     - Bench runs ``core_reset`` and ``ring_reset``, with the exact reset
+       edges asserted.
+     - fixed, passed in the bench (commit 88ee29f)
    * - 20
      - Repeated invalidations restart every walk, so misses never finish and
        the request port blocks. A table read takes 400 ns, a three-level walk
@@ -245,10 +249,9 @@ waits for its test.
      - The next invalidation, one started by a register write included, is held
        with its status busy until every walk poisoned by the previous one has
        ended.
-     - Run with a 400 ns table latency, three-level walks and an invalidation
-       every 1,000 ns. Every miss is answered, and ``INV_STATUS.busy`` is
-       checked.
-     - fixed in the specification, test pending
+     - Bench run ``inval_storm``. Murphi models, where dropping the hold gives
+       a counterexample (fault 3).
+     - fixed, passed in the bench (commit 88ee29f)
    * - 21
      - A ring reset in mid-frame leaves this node and those downstream
        misaligned, because a frame has no start mark or gap. A data word taken
@@ -257,6 +260,32 @@ waits for its test.
      - Each frame's words are sent on consecutive cycles with at least one idle
        cycle between frames. After a reset a node waits for an idle cycle
        before it takes a header, and a frame cut short is discarded.
-     - Ring test with ring resets in mid-frame and data words shaped as
-       headers, with the registers read back afterwards.
-     - fixed in the specification, test pending
+     - Bench run ``ring_reset``, with ring resets in mid-frame.
+     - fixed, passed in the bench (commit 88ee29f)
+
+3 Defect found by the testbench
+===============================
+
+The top-level testbench found one further fault in the architecture, in the
+key of the walk cache. It is listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 22 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - 22
+     - The walk cache is keyed on the consumed index bits, right-aligned. Two
+       subtrees of one window use different index widths and give equal keys,
+       so a level-2 probe returns the other subtree's pointer and the request
+       is translated to another device.
+     - high
+     - The key holds the consumed index bits in place, with the bits not yet
+       consumed cleared.
+     - Bench run ``walk_key``.
+     - fixed, passed in the bench (commit 88ee29f)

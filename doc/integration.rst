@@ -126,7 +126,7 @@ share the 2% between the levels.
 
 The block has 16 scan chains. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 14 are clocked by ``clk`` and are balanced to
-within one flop (about 690 flops each, to be derived again at RTL freeze).
+within one flop (about 640 flops each, to be derived again at RTL freeze).
 Chain 15 is clocked by ``ring_clk``. Shifting takes ``scan_en`` = 1 and
 ``scan_mode`` = 1, with both clocks at 100 MHz, and the clock gates pass the
 clock while ``scan_en`` is 1. The scan ports are added by the flow, and in the

@@ -75,8 +75,9 @@ register at its pin, and each output is driven from a register. In mode
 3.1 Requests
 ------------
 
-A request is accepted at an edge where ``req_valid`` and ``req_ready`` are
-both high. ``req_ready`` is 1 only when a response-queue slot is free, when the pending
+A request is accepted at an edge where ``req_valid`` and ``req_ready`` are both
+high. ``req_ready`` is 1 only when a response-queue slot is free for the request
+and one more stays free for the grant of a walker operation, when the pending
 buffer has room for all lookups in flight, and when no granted operation claims
 the slot that the request would take in R2. Any request can be refused for one
 or two cycles, because fills, replays, response-only operations and
@@ -221,9 +222,11 @@ ended. Until then it forwards words without taking them. A frame whose
 --------------------
 
 The target accepts a frame when the crossing holds no access and the core is out
-of reset, as seen through the synchronizer of the core's reset state. A write
-that would start an invalidation while the previous one is busy is held in the
-crossing (section 7.6), so frames that arrive meanwhile find the crossing busy.
+of reset, as seen through the crossing's reset handshake. A ``TABLE_BASE`` or
+``WINDOW[w]`` write is held in the crossing until its invalidation enters R2
+(section 7.5), and a write that would start an invalidation while the previous
+one is busy is held until ``busy`` falls (section 7.6). Frames that arrive
+meanwhile find the crossing busy.
 The target modifies the frame as listed below.
 
 =============  ========  ===========  ===========  ====================================
@@ -247,8 +250,8 @@ A read of register X takes two read frames. The first starts the fetch of X, and
 the second, sent after the fetch has completed, returns X with bit 9 set. With
 bit 9 = 0 the data words of a read frame carry no meaning. A frame that comes
 back with bit 10 set must be sent again. The crossing takes about four ring
-cycles for an access, so a frame to the same node that follows a write frame
-after only one idle cycle can be refused.
+cycles for an access, and a frame to the same node that follows a write frame
+after one or two idle cycles is normally refused.
 
 6 Registers
 ===========
@@ -344,11 +347,14 @@ overlapping entries at e+2. The outcomes are these:
   e-1 and at e is refused.
 * A fill granted before g enters R2 before e, and is cleared at e+2 if it
   overlaps. Its response leaves before completion.
-* No fill is granted at edges g to e.
+* No replay, fill or response-only operation is granted at edges g to e.
 * Every walker that is busy at e is poisoned, whatever its window and address.
-  Its restarted walk uses only table reads issued after e, and its pending fill
-  or response-only request is dropped. A replay in flight at e that hits is
-  answered normally.
+  A walker with a table read outstanding at e, including a read loaded into the
+  table request register at e, issues no further read until that read's
+  response has returned, and drops the response. Its restarted walk uses only
+  table reads issued after e, and its pending fill or response-only request is
+  dropped. A replay in flight at e that hits is answered normally, and one that
+  misses is walked after e.
 * The walk cache is cleared at e, and the cached root of the named window, or
   all roots, is flushed at e.
 
@@ -362,12 +368,12 @@ must write the new table into pooled memory before it starts the invalidation.
 
 A write of ``TABLE_BASE`` or ``WINDOW[w]`` takes effect at the entry edge e of
 the invalidation that it starts, together with the root flush and the poisoning.
-A root read issued before e, or waiting in the table request register at e, is
-discarded when it returns. The walker then reads the root again at the new
-address. A root install at e loses to the flush. No root read at the old base or
-the old root index is used after e. A window disabled by the write answers all
-later misses in that window with fault 1, and its range-cache entries are cleared
-at e+2.
+A root read issued before e, or waiting in the table request register or loaded
+into it at e, is discarded when it returns. The walker then reads the root again
+at the new address. A root install at e loses to the flush. No root read at the
+old base or the old root index is used after e. A window disabled by the write
+answers all later misses in that window with fault 1, and its range-cache
+entries are cleared at e+2.
 
 7.6 Two invalidations
 ---------------------
@@ -404,3 +410,12 @@ idle cycle, and its fetch buffer is empty, so the first accepted read returns
 bit 9 = 0. An access held by the core side and not yet performed is dropped. One
 that the core had already performed stays performed. The core keeps translating
 throughout.
+
+A ``TABLE_BASE`` or ``WINDOW[w]`` write is held unacknowledged in the crossing
+from the start of its invalidation, and the register is written from the
+crossing's held data at the entry edge e. If a ring reset abandons the write
+before e, the register is not written, but the invalidation, which has already
+started, still runs and completes. A write that was
+still waiting for a busy invalidation (section 7.6) has started nothing and is
+dropped. The fabric manager reads ``INV_STATUS`` and the register back after a
+ring reset to learn which of these took place.

@@ -155,8 +155,8 @@ error injection 0) and the core side of the crossing. Requests in flight are
 dropped without a response. Table reads in flight are abandoned, and the
 responder of the table port must drop them too (section 7.5). The ring node
 keeps forwarding frames. A frame addressed to this block leaves marked as not
-accepted while the ring side sees the core in reset (through a synchronizer of
-the core's reset state) and until the crossing's reset handshake has completed.
+accepted from the time the ring side sees the core reset until the crossing's
+reset handshake has completed (section 3.5).
 
 3.4 Ring reset alone
 --------------------
@@ -167,20 +167,41 @@ in section 3.2, so a frame passing through the node is cut short and the nodes
 downstream discard it. After the reset the node accepts a header only after it
 has seen an idle ring cycle. The core keeps translating. An access held by the
 core side of the crossing and not yet performed is dropped through the reset
-handshake. An access that the core had already performed stays performed, so the
-fabric manager reads back the registers it last wrote before it relies on them.
+handshake. An access that the core had already performed stays performed, and
+the fabric manager reads back the registers it last wrote before it relies on
+them.
 
-3.5 Crossing reset handshake
-----------------------------
+A ``TABLE_BASE`` or ``WINDOW[w]`` write starts its invalidation while the write
+is still held in the crossing without an acknowledge. The register is written
+from the crossing's held data at the entry edge of that invalidation (section
+9.2). If a ring reset abandons the write before the entry edge, the register is
+not written, but the invalidation, which has already started, still runs and
+completes. A write that is still waiting for an earlier
+invalidation to end (section 9.6) has started nothing and is dropped.
 
-The crossing carries a request toggle from the ring side to the core and an
-acknowledge toggle back, each through a two-flop synchronizer. After a reset of
-either domain, the side that was reset holds its half of the crossing in reset
-until the other side reports, through a synchronizer, that it has seen the
-reset, cleared its toggle and dropped any held access. A handshake therefore
-cannot complete against a side that has been reset, and an access is performed
-at most once. A core reset shorter than one ring cycle is handled in the same
-way.
+3.5 Register crossing and reset handshake
+-----------------------------------------
+
+A register access crosses between the domains by a four-phase handshake on two
+levels. The ring side holds the write flag, the address and the data stable and
+raises ``request``. The core performs the access, holds any read data and
+raises ``acknowledge``. The ring side takes the result and lowers ``request``,
+and the core then lowers ``acknowledge``. Both levels are 0 between accesses.
+
+Each side also has a hold flop, which is set by its own reset. While the hold
+flop of either side is set or seen, both halves of the crossing are kept
+cleared, and frames addressed to this block are refused. The other side echoes
+the hold back once it has lowered its level and dropped any held access,
+and the side that was reset clears its hold flop when it sees the echo.
+``request``, ``acknowledge`` and the hold and echo of each side cross through
+two-flop synchronizers, six in all.
+
+Levels that return to 0 are used instead of toggles because a reset can then
+only force a signal to its idle value. A toggle cleared by a reset could look
+like a new request or a new acknowledge to the other side. With the hold and
+its echo, a handshake cannot complete against a side that has been reset, and an
+access is performed at most once. A core reset shorter than one ring cycle is
+handled in the same way.
 
 4 Lookup pipeline
 =================
@@ -237,16 +258,20 @@ Condition                                        Replay  Fill    Response-only  
 ===============================================  ======  ======  =============  ============
 No earlier grant claims slot g+3                 yes     yes     yes            yes
 A response-queue slot is free (reserved at g)    yes     yes     yes            no
-No invalidation is granted and not yet in R2     no      yes     no             no
+No invalidation is granted and not yet in R2     yes     yes     yes            no
 The leaf passed the length check (section 7.4)   no      yes     no             no
 ===============================================  ======  ======  =============  ============
 
 A request is accepted only when three conditions hold. A response-queue slot
-must be free for it. The pending buffer must have room for all lookups in
-flight, that is, the pending count plus the lookups in R1 to R6 plus one must be
-at most 128. The acceptance slot must not be claimed by a granted operation. The
-``req_ready`` register is computed from these conditions one edge ahead, and it
-is also forced to 0 by the reset synchronizer (section 3.2).
+must be free for it, and one more slot must stay free for a replay, fill or
+response-only operation that is presented to the grant at the same edge, because
+its grant needs one free slot. Otherwise a lookup and an operation could both
+take the last free slot at one edge and overflow the queue. The pending buffer
+must have room for all lookups in flight, that is, the pending count plus the
+lookups in R1 to R6 plus one must be at most 128. The acceptance slot must not
+be claimed by a granted operation. The ``req_ready`` register is computed from
+these conditions one edge ahead, and it is also forced to 0 by the reset
+synchronizer (section 3.2).
 
 The grant timing of a fill granted at edge g is shown below. The other kinds
 differ only in that they claim no empty slot, so that acceptance at edge g+3 is
@@ -282,9 +307,10 @@ Responses therefore leave in the order in which their operations entered R2.
 
 A slot taken by a hit at acceptance edge 0 is freed by the transfer at edge 7,
 and the ``req_ready`` register sees it free at edge 8, in time for an acceptance
-at edge 9. One lookup thus holds a slot over nine acceptance edges, so nine
-slots sustain one lookup per cycle and the tenth is a spare. With eight slots
-the rate would fall to 889 lookups per 1,000 cycles.
+at edge 9. One lookup thus holds a slot over nine acceptance edges. Nine slots
+sustain one lookup per cycle, and the tenth is the slot kept free for a grant
+(section 4.2). With one slot fewer the rate would fall to 889 lookups per 1,000
+cycles.
 
 4.4 Latency and throughput
 --------------------------
@@ -303,8 +329,8 @@ hit latency as ``FIGURE hit_latency_cycles`` (at most 7 is required).
 5.1 Entries
 -----------
 
-Each bank holds ``ENTRIES`` entries (24 planned, 16 to 28 accepted, chosen by
-the rule of section 16). An entry holds a valid bit, ``window[3:0]``,
+Each bank holds ``ENTRIES`` = 16 entries, chosen in the accepted range of 16 to
+28 by the rule of section 16. An entry holds a valid bit, ``window[3:0]``,
 ``base[23:0]`` and ``limit[23:0]`` in flops. Base and limit are inclusive unit
 addresses. The entry index is the address of its payload word in the bank's
 32x46 SRAM.
@@ -478,8 +504,9 @@ with table base B and index width w, the steps below are taken.
 
 1. If w = 0 or w > r, the walk ends with fault 3.
 2. The index is ``ua[r-1 : r-w]``, and r becomes r - w.
-3. The walk cache is probed with the key (window, level, ``ua >> r``). A hit
-   supplies the non-leaf entry without a table read.
+3. The walk cache is probed with the key (window, level, prefix), where the
+   prefix is ``ua`` with its low r bits cleared (section 8). A hit supplies the
+   non-leaf entry without a table read.
 4. Otherwise the entry is read at byte address ``B + 8 * index``
    (``tbl_req_addr = B[51:3] + index``). A read error ends the walk with
    fault 5.
@@ -554,18 +581,26 @@ take the response to a read issued before it as its own.
 
 The walk cache keeps non-leaf entries in two ways of 256 sets. Each way has a
 256x64 data SRAM, holding the entry, and a 256x32 tag SRAM. The valid bits (512)
-are flops, so that the whole cache is cleared in one cycle. The tag is
-``{level[1:0], window[3:0], consumed[23:0]}`` in bits 29:0, with bits 31:30
-zero, where ``consumed = ua >> r`` is the index bits used up to and including
-the level. The set index is ``consumed[7:0] ^ consumed[15:8] ^ consumed[23:16] ^
-{window, level, 2'b0}``. A probe hits when a way is valid and its tag equals the
-key. An insert takes the first invalid way of the set, else the way named by one
-global round-robin bit. A clear sets all valid bits to 0 in one edge and wins
-over an insert at the same edge. The walkers share one probe and insert port.
+are flops, so that the whole cache is cleared in one cycle. The key is the
+window, the level and a 24-bit prefix, which is ``ua`` with the r bits not yet
+consumed cleared. The index bits consumed up to and including the level thus
+stay in their place in the unit address. The tag is ``{level[1:0],
+window[3:0], prefix[23:0]}`` in bits 29:0, with bits 31:30 zero, and the set
+index is ``prefix[7:0] ^ prefix[15:8] ^ prefix[23:16] ^ {window, level,
+2'b00}``. A probe hits when a way is valid and its tag equals the key. An insert
+takes the first invalid way of the set, else the way named by one global
+round-robin bit. A clear sets all valid bits to 0 in one edge and wins over an
+insert at the same edge. The walkers share one probe and insert port.
+
+The consumed bits are kept in place rather than right-aligned because index
+widths may differ between the subtrees of one window. Right-aligned keys of two
+such subtrees can be equal, and the testbench run ``walk_key`` showed a level-2
+probe hitting the entry of another subtree with that form of the key.
 
 The root cache holds one entry for each of the 16 windows in flops (valid, tree
 size, top-level width, top-level base). It is flushed for one window or for all
-as described in section 9.2.
+as described in section 9.2. A flush wins over a root install at the same
+edge.
 
 Both caches hold only entries read from the table, so a clear or a flush costs
 only table reads. A walker that has been poisoned inserts nothing and installs
@@ -579,8 +614,8 @@ nothing, so neither cache can hold an entry read before the last invalidation.
 
 An invalidation names one window or all windows and an inclusive range of unit
 addresses. It enters the pipeline as one operation, granted like a fill. Let e
-be the edge at which it enters R2. At R4 (edge e+2) it clears all overlapping
-entry in all four banks.
+be the edge at which it enters R2. At R4 (edge e+2) it clears the overlapping
+entries in all four banks.
 
 9.2 Entry edge
 --------------
@@ -591,9 +626,9 @@ The actions below take place together at edge e.
 * Every busy walker is poisoned (section 9.3).
 * The cached root of the named window is flushed, or all cached roots when the
   invalidation names all windows.
-* An invalidation started by a ``TABLE_BASE`` write applies the new value of
-  ``TABLE_BASE``, and one started by a write of ``WINDOW[w]`` applies the new
-  value of that register.
+* An invalidation started by a ``TABLE_BASE`` or ``WINDOW[w]`` write writes
+  that register from the data held in the crossing and acknowledges the access
+  (section 3.4 gives the outcome when a ring reset abandons it).
 
 A ``TABLE_BASE`` write starts an invalidation of all windows over the full
 range, and a ``WINDOW[w]`` write starts an invalidation of window w over the
@@ -609,27 +644,38 @@ rewriting its root entry in pooled memory and invalidating the window.
 9.3 Poisoning
 -------------
 
-A poisoned walker discards the result of any table read, walk-cache probe or
-replay that it has outstanding. It issues nothing from data obtained before edge
-e, drops a fill or response-only request that has not been granted, writes no
-range-cache, walk-cache or root entry from such data, and restarts its walk from
-the window check while still holding its request. Because a walker has at most
-one read outstanding, it waits for the response to a discarded read before it
-issues the first read of the restarted walk. A replay in flight at edge e
-completes normally if it hits, because its response slot was reserved before e.
-If it misses, the walk starts after e. A walker becomes idle at the grant of its
-fill or response-only operation, because the operation carries all its data, so
-a walker is busy in every state between taking a miss and that grant.
+A walker that is walking at edge e is poisoned. It discards the result of any
+walk-cache probe that it has outstanding, issues nothing from data obtained
+before edge e, drops a fill or response-only request that has not been granted,
+and writes no range-cache, walk-cache or root entry from such data. It then
+restarts its walk from the window check while still holding its request. A
+walker with a table read outstanding at edge e, a read loaded into the table
+request register at e included, first waits for that read's response and drops
+it, and only then restarts. Table responses are matched by walker ID alone, and
+a walker that restarted at once could take the old response as the answer to its
+new read.
+
+A walker that is taking a miss from the pending buffer, or has a replay in
+flight, at edge e is marked poisoned as well. It holds the next invalidation
+(section 9.6) until it is idle, but it is not restarted. Its replay completes
+normally if it hits, because its response slot was reserved before e. If the
+replay misses, the walk starts from the window check after e.
+
+A walker becomes idle at the grant of its fill or response-only operation,
+because the operation carries all its data. A walker is therefore busy in every
+state between taking a miss and that grant.
 
 9.4 Fill block
 --------------
 
 No fill is granted from the edge at which an invalidation is granted until the
-edge at which it enters R2, inclusive. Without this block, a fill granted two
-edges after an invalidation would enter R2 behind it, write its entry at R4
-after the invalidation's clear, and restore a translation from the old table
-that later lookups would hit. Fills granted before the invalidation go ahead of
-it in order, and the invalidation clears them at its R4 if they overlap. A fill
+edge at which it enters R2, inclusive. The block is applied to replays and
+response-only operations as well, although ordering needs it only for fills
+(section 17). Without the block, a fill granted two edges after an
+invalidation would enter R2 behind it, write its entry at R4 after the
+invalidation's clear, and restore a translation from the old table that later
+lookups would hit. Fills granted before the invalidation go ahead of it in
+order, and the invalidation clears them at its R4 if they overlap. A fill
 request that is waiting at edge e belongs to a poisoned walker and is dropped.
 
 9.5 Completion
@@ -639,8 +685,8 @@ An invalidation completes at the first edge at which the three conditions below
 hold.
 
 * Its operation has passed R4.
-* Every table read outstanding at edge e (issued, or waiting in the table
-  request register) has returned.
+* Every table read outstanding at edge e (issued, waiting in the table request
+  register, or loaded into it at edge e) has returned.
 * Every response reserved before edge e (lookups accepted before e, operations
   granted before e, and entries already in the queue) has left the response port
   or has been freed by a miss.
@@ -654,7 +700,7 @@ invalidations.
 
 A new invalidation (``INV_START``, ``TABLE_BASE`` or ``WINDOW[w]`` write) is
 performed only when the previous one has completed and all walks that it
-poisoned has ended. Until then the register write that would start it is not
+poisoned have ended. Until then the register write that would start it is not
 performed. The crossing access stays held in the core without an acknowledge,
 and ring frames addressed to this block leave marked as not accepted.
 ``INV_STATUS.busy`` stays 1 from the start until both conditions hold. A fabric
@@ -701,18 +747,16 @@ cause a false write after a node has lost its place in a frame.
 10.2 Accesses and split reads
 -----------------------------
 
-Registers are 64 bits wide and live in the core domain. The ring side holds a
-request and its data stable and toggles a request flag, which crosses to the
-core through a two-stage synchronizer. The core performs the access and returns
-an acknowledge toggle. The round trip takes about four ring cycles, longer than
-the data words of a frame take to pass, so reads are split. A write frame
-carries its data in the data words, and the write is handed to the crossing
-after the last of them. A read frame starts a fetch of the addressed register
-and carries out, in its data words, the value of this node's previous fetch,
-with header bit 9 set when that fetch has completed and not yet been returned. A
-read of a register therefore takes two read frames. A frame that finds the
-crossing busy, the core in reset or a held invalidation leaves with header bit
-10 set and nothing done, and must be sent again.
+Registers are 64 bits wide and live in the core domain. An access crosses to the
+core and back by the handshake of section 3.5. The round trip takes about four
+ring cycles, longer than the data words of a frame take to pass, so reads are
+split. A write frame carries its data in the data words, and the write is handed
+to the crossing after the last of them. A read frame starts a fetch of the
+addressed register and carries out, in its data words, the value of this node's
+previous fetch, with header bit 9 set when that fetch has completed and not yet
+been returned. A read of a register therefore takes two read frames. A frame
+that finds the crossing busy, the core in reset or a held invalidation leaves
+with header bit 10 set and nothing done, and must be sent again.
 
 10.3 Register map
 -----------------
@@ -723,7 +767,7 @@ interface specification, section 6.
 ==============  ===================  =======  ==================================================
 Address         Register             Access   Use
 ==============  ===================  =======  ==================================================
-0x00            ``TABLE_BASE``       RW       root table address; a write starts an invalidation
+0x00            ``TABLE_BASE``       RW       root table address. A write starts an invalidation
                                               of all windows
 0x01 to 0x03    ``INV_WINDOW``,      RW       window, base and limit of the next invalidation
                 ``INV_BASE``,
@@ -732,7 +776,7 @@ Address         Register             Access   Use
 0x05            ``INV_STATUS``       RO       busy, done and count of completed invalidations
 0x06            ``ERR_INJECT``       RW       payload error injection
 0x08 to 0x0A    error counters       RO       correctable, uncorrectable, table read errors
-0x10 to 0x1F    ``WINDOW[0..15]``    RW       enable and root index; a write starts an
+0x10 to 0x1F    ``WINDOW[0..15]``    RW       enable and root index. A write starts an
                                               invalidation of that window
 ==============  ===================  =======  ==================================================
 
@@ -765,9 +809,9 @@ Every flop is scanned. Synthesis maps to ``DFFHQNx1`` to ``DFFHQNx3``
 ``SDFHx1`` family cells and stitches 16 chains by placement. Chains 0 to 14 are
 on ``clk`` and are balanced to within one flop. Chain 15 is on ``ring_clk`` and
 holds the ring domain. No chain ends on the first stage of a synchronizer. With
-about 10,300 flops at ``ENTRIES`` = 24, all but a few hundred of them on
-``clk``, each ``clk`` chain holds about 690 flops and shifts in about 7 us at
-100 MHz.
+the flop count estimated in section 16 for ``ENTRIES`` = 16, all but a few
+hundred of them on ``clk``, each ``clk`` chain holds about 640 flops and shifts
+in about 6.4 us at 100 MHz.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind a wrapper, with ``SE`` tied
 to ``scan_en``, so gated registers shift too. There is one gate for the data
@@ -785,8 +829,10 @@ would give a clock slew far above the 60 ps limit.
 
 The die is a 3:2 rectangle at 50% utilization. Standard cells need about
 6,900 um2 (46,000 cells at about 0.15 um2 each) and the SRAMs 2,660 um2, so the
-core needs about 19,100 um2, which gives about 170 x 113 um. The outline is to
-be derived again at RTL freeze from the synthesized cell count.
+core needs about 19,100 um2, which gives about 170 x 113 um. These figures
+follow the estimates of section 16. The first synthesis counted more cells than
+estimated, and the outline is derived again at RTL freeze from the measured
+area.
 
 13.2 Placement
 --------------
@@ -827,7 +873,7 @@ The response datapath and queue (about 6,000 cells, 900 um2 at 50%
 utilization over the 65 um of the strips) need about 28 um of width, so the
 payload SRAM column stands about 28 um from the east edge, with its 6 um channel
 on its west side. The figures of this section follow the cell estimates of
-section 16 and will be replaced by the first synthesis.
+section 16 and are derived again with the outline at RTL freeze.
 
 13.3 Pins
 ---------
@@ -947,8 +993,8 @@ would drop about 11 mV.
 16 Size
 =======
 
-The synthesized cells, without buffers and ties, are estimated below for
-``ENTRIES`` = 24. These figures will be replaced by the first synthesis.
+Before the RTL was written, the synthesized cells, without buffers and ties,
+were estimated as listed below for ``ENTRIES`` = 24.
 
 ==================================================  ======  ======
 Unit                                                Flops   Cells
@@ -964,24 +1010,122 @@ crossing
 Total                                               10,300  46,000
 ==================================================  ======  ======
 
-One more entry in each bank costs about 900 cells and 216 flops (54 flops for
-each of four entries: valid, window, base, limit and match). ``ENTRIES`` is set
-after the first synthesis to the value in 16 to 28 whose cell count comes
-nearest to 50,000. With the estimates above that is 28, at about 49,600 cells
-and 11,200 flops. Standard cells then need about 7,400 um2, the core about
-20,200 um2 and the outline about 174 x 116 um, and each ``clk`` chain holds
-about 740 flops. The outline and the chain lengths are to be derived again at
-RTL freeze. SLVT cells must stay at or below 32% of all cells.
+One more entry in each bank was estimated at about 900 cells and 216 flops (54
+flops for each of four entries: valid, window, base, limit and match).
+``ENTRIES`` is set to the value in 16 to 28 whose cell count comes nearest to
+50,000. With the estimates that value was 28, at about 49,600 cells.
+
+The first synthesis, at ``ENTRIES`` = 24 (commit 85513c4), gave the counts
+below.
+
+==========================  ================
+Count                       ``ENTRIES`` = 24
+==========================  ================
+Cells                       71,463
+Cells without buffers       about 65,500
+Flops                       11,658
+==========================  ================
+
+Eight fewer entries in each bank remove 1,728 entry flops and, at the estimated
+900 cells for one entry in each bank, about 7,200 cells. This leaves about
+58,300 cells without buffers and about 9,900 flops at ``ENTRIES`` = 16, which is
+still above 50,000. Every value in the accepted range therefore lies above
+50,000, and ``ENTRIES`` is 16, the nearest. The figures at 16 are estimates
+until the next synthesis. The outline, the floorplan figures of section 13 and
+the chain lengths are derived again at RTL freeze from the measured area. SLVT
+cells must stay at or below 32% of all cells.
 
 17 Model checking
 =================
 
-The invalidation and fill ordering forms a loop between the walkers and the fill
-path that added pipeline stages cannot remove, so it is model-checked with two
-Murphi models. One covers the messages between the request port, the walkers,
-the table port and the invalidation control, and one covers the pipeline cycle
-by cycle with the grant stages, R2 to R4 and the response queue.
+The invalidation rule forms a loop between the walkers and the fill path that
+added pipeline stages cannot remove, and it is checked in two Murphi models. In
+the message model each rule is one message or one local step between the lookup
+pipeline, the walkers, the table port and the invalidation control, and rules
+fire in any order. A message that reaches a unit in a state that does not expect
+it is an error. The pipeline model has one rule, the clock edge, and holds the
+grant stages, R1 to R6, the response queue, the range-cache flops and payload
+word, the walk-cache and root-cache ports, the table request register and the
+response pin register, with only the stalls and bypasses of this specification.
 
-**Placeholder for the results of make model.** The results of both models, the
-decisions they forced and what each model leaves out are recorded in the README
-of the model directory, and are to be summarized in this section.
+Both models use one window, one range, a table of three levels and two walkers,
+which is the smallest case in which two walks collide with each other and with
+an invalidation. Each has two response slots, one range-cache entry, one
+walk-cache entry, one cached root and two pending-buffer entries. The table
+contents are reduced to a version number, which each invalidation advances at
+its entry edge. The runs of ``make model`` at commit c2cdd0f, with four threads
+each and the liveness check included, are listed below.
+
+========  ========  =============  ============  =========  ===========  ======  ========
+Model     Requests  Invalidations  Kinds of      States     Rules fired  Time    Result
+                                   invalidation
+========  ========  =============  ============  =========  ===========  ======  ========
+Messages  2         3              3             428,208    1,162,951    7 s     no error
+Pipeline  2         2              2             202,621    370,601      32 s    no error
+========  ========  =============  ============  =========  ===========  ======  ========
+
+A single run of the pipeline model with three requests took 776 s without
+error, which is over the five-minute limit, and the model stays at two
+requests. The properties checked are
+listed below.
+
+==========  ====================================================================
+Class       Property
+==========  ====================================================================
+Ownership   A request is held by one walker at most and answered once. A table
+            response reaches only a walker that waits for it, and a walker has
+            at most one read outstanding. No more response slots are reserved
+            than exist.
+Data        All reads of one walk, and the cached entries it uses, have one
+            version.
+Order       No response after completion uses a read from before the
+            invalidation. No range-cache entry, cached root or walk-cache entry
+            older than the last completed invalidation survives.
+Deadlock    From every reachable state, a state in which every request has been
+            answered is reachable. A walk is restarted at most once.
+==========  ====================================================================
+
+Each model can be built with one rule broken, and ``make model-faults`` fails
+unless each such build ends in a counterexample. The rules broken are listed
+below.
+
+=====  ==================================================================  ==============
+Fault  Rule broken                                                         Models
+=====  ==================================================================  ==============
+1      no fill granted between an invalidation's grant and its entry       both
+2      root flush on an explicit invalidation                              both
+3      hold of the next invalidation for poisoned walks                    both
+4      a poisoned walker waits for its outstanding read                    both
+5      completion waits for responses reserved before entry                both
+6      walk-cache clear at entry                                           both
+7      a flush wins over a root or walk-cache write at the entry edge      pipeline
+8      empty slot after an invalidation                                    pipeline
+9      ``req_ready`` keeps a slot for a waiting walker operation           pipeline
+=====  ==================================================================  ==============
+
+Two rules, as first worded, admitted an implementation that fails, and the
+models forced them into the sharper form given in this specification. A
+poisoned walker with a read outstanding waits for that response, drops it and
+only then restarts, because table responses are matched by walker ID alone
+(section 9.3). ``req_ready`` is set only if a response slot stays free for an
+operation presented to the grant (section 4.2). The models also fixed three
+further points. A flush or clear wins over a walk-cache or root write at the
+same edge (section 8). A read loaded into the table request register at the
+entry edge counts as outstanding at entry (section 9.5). A walker that is taking
+a miss or has a replay in flight at the entry edge is marked poisoned and holds
+the next invalidation (section 9.3).
+
+Holding all walker operations from the invalidation's grant through its entry
+is wider than ordering needs, since a run that held only fills also passed.
+Waiting for the reads outstanding at entry is implied by the rule for poisoned
+walkers, and runs without that completion condition passed as well. Both are
+kept.
+
+The models leave out the range compare, the overlap of a fill with other
+entries, the victim choice and the per-window root flush, which one window and
+one range do not exercise. A window write behaves as a ``TABLE_BASE`` write, and
+the pipeline model omits it. The walk has a fixed depth, and the window,
+tree-size, leaf-length and permission faults are folded into the read error.
+SEC-DED errors, the configuration ring, the crossing, resets and the
+pending-buffer room check are not modelled. Sustained traffic and latency are
+not checked.
