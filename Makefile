@@ -14,7 +14,7 @@ all: handoff
 include tb/bench.mk
 include model/model.mk
 include flow/flow.mk
--include flow/pdn_scan.mk
+include flow/pdn_scan.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

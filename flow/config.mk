@@ -1,0 +1,92 @@
+# ----------------------------------------------------------------------------
+# config.mk
+# OpenROAD-flow-scripts settings of kyneton_rtw
+# ----------------------------------------------------------------------------
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+HOOK_DIR    := $(PROJECT_DIR)/flow/scripts
+
+# ============================================================================
+# Design
+# ============================================================================
+
+export DESIGN_NAME        = kyneton_rtw
+export PLATFORM           = asap7
+
+PACKAGES                  = $(PROJECT_DIR)/rtl/krtw_pkg.sv \
+                            $(filter-out %/krtw_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*_pkg.sv)))
+export VERILOG_FILES      = $(PACKAGES) \
+                            $(filter-out %_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+
+# ORFS copies SDC_FILE into the results and clears it after placement. The
+# clock-tree step sources FUNC_SDC_FILE again with ::clock_tree_built set, so
+# that port budgets count from the mean clock arrival.
+export SDC_FILE           = $(PROJECT_DIR)/constraints/func.sdc
+export FUNC_SDC_FILE      = $(PROJECT_DIR)/constraints/func.sdc
+
+# ============================================================================
+# Libraries and corners
+# ============================================================================
+
+# The first threshold voltage named gives the flops and the clock buffers
+export ASAP7_USE_VT       = LVT RVT SLVT
+
+MACROS                    = fakeram_32x46 fakeregfile_128x64 fakeram_256x64 fakeram7_256x32
+export ADDITIONAL_LEFS    = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS    = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# The register file ships without a layout, so the GDS merge must accept it
+export GDS_ALLOW_EMPTY    = fake.*
+
+# Synthesis maps at the slow corner, every later step times slow and fast.
+# The SRAMs have one typical view, which serves both corners.
+export CORNER             = WC
+export CORNERS            = slow fast
+export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# Every module keeps its hierarchy, so bank cells keep their names for the floorplan
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# The stock full-adder map gives slow carry chains at this period on ASAP7.
+# Yosys's own adders and the ABC delay script serve better.
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export ABC_AREA                = 0
+export ABC_CLOCK_PERIOD_IN_PS  = 1111
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+export PRE_FLOORPLAN_TCL   = $(HOOK_DIR)/floorplan.tcl
+export IO_CONSTRAINTS      = $(HOOK_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(HOOK_DIR)/macros.tcl
+
+export POST_FLOORPLAN_TCL  = $(HOOK_DIR)/scan_swap.tcl
+export PDN_TCL             = $(HOOK_DIR)/pdn.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOK_DIR)/scan_stitch.tcl
+export PLACE_DENSITY                 = 0.60
+export POST_DETAIL_PLACE_TCL         = $(HOOK_DIR)/place_repair.tcl
+
+# The stock reports take minutes a stage at this size. Placement writes its
+# own timing report (3_place_timing.rpt).
+export SKIP_REPORT_METRICS           = 1
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7

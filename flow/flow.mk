@@ -1,0 +1,136 @@
+# ----------------------------------------------------------------------------
+# flow.mk
+# Implementation stages through placement
+# ----------------------------------------------------------------------------
+
+FLOW_WORK     := build/flow
+FLOW_VARIANT  := base
+FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/kyneton_rtw/$(FLOW_VARIANT)
+FLOW_LOGS     := $(FLOW_WORK)/logs/asap7/kyneton_rtw/$(FLOW_VARIANT)
+FLOW_STAMPS   := $(FLOW_WORK)/stamps
+FLOW_CORES    := 8
+
+CI_PLACED_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
+PLACED_ODB    := $(FLOW_RESULTS)/3_place.odb
+
+# The platform sets DONT_USE_CELLS after the design's settings, so the list is
+# given on the command line. DFFHQx4 has no scan twin. The clock gates that
+# the RTL instantiates stay usable, so that repair may size them.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
+
+# ORFS runs alone, without this make's flags and jobs
+ORFS = env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) --no-print-directory \
+         -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+         FLOW_VARIANT=$(FLOW_VARIANT) \
+         WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+         NUM_CORES=$(FLOW_CORES) \
+         DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: synth floorplan global-place place ci-flow check-floorplan check-floorplan-fault flow-picture
+
+# ============================================================================
+# Stage inputs
+# ============================================================================
+
+# ORFS judges its stages by file dates. Each stage here is redone only when
+# the checksum of its inputs, and of the stage before it, has changed, so a
+# fresh checkout of the same content rebuilds nothing.
+SYNTH_INPUTS        = $(sort $(wildcard rtl/*.sv)) flow/config.mk constraints/func.sdc
+FLOORPLAN_INPUTS    = $(FLOW_STAMPS)/synth.sum flow/scripts/floorplan.tcl flow/scripts/pins.tcl \
+                      flow/scripts/macros.tcl flow/scripts/scan_swap.tcl flow/scripts/pdn.tcl
+GLOBAL_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sum flow/scripts/scan_stitch.tcl
+PLACE_INPUTS        = $(FLOW_STAMPS)/global_place.sum flow/scripts/place_repair.tcl
+
+# Rewritten only when the content differs
+define checksum
+	@mkdir -p $(FLOW_STAMPS)
+	@{ sha256sum $(1); echo "dont_use $(FLOW_DONT_USE) variant $(FLOW_VARIANT)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW_STAMPS)/synth.sum: FORCE
+	$(call checksum,$(SYNTH_INPUTS))
+$(FLOW_STAMPS)/floorplan.sum: $(FLOW_STAMPS)/synth.sum FORCE
+	$(call checksum,$(FLOORPLAN_INPUTS))
+$(FLOW_STAMPS)/global_place.sum: $(FLOW_STAMPS)/floorplan.sum FORCE
+	$(call checksum,$(GLOBAL_PLACE_INPUTS))
+$(FLOW_STAMPS)/place.sum: $(FLOW_STAMPS)/global_place.sum FORCE
+	$(call checksum,$(PLACE_INPUTS))
+
+.PHONY: FORCE
+FORCE:
+
+# A missing result forces its stage again
+$(FLOW_RESULTS)/%.odb: ;
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+$(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.sum $(FLOW_RESULTS)/1_synth.odb
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@touch $@
+
+$(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.sum $(FLOW_STAMPS)/synth.done $(FLOW_RESULTS)/2_floorplan.odb
+	$(ORFS) do-floorplan
+	@touch $@
+
+$(FLOW_STAMPS)/global_place.done: $(FLOW_STAMPS)/global_place.sum $(FLOW_STAMPS)/floorplan.done $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	@touch $@
+
+$(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.sum $(FLOW_STAMPS)/global_place.done $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	@touch $@
+
+synth:        $(FLOW_STAMPS)/synth.done
+floorplan:    $(FLOW_STAMPS)/floorplan.done
+global-place: $(FLOW_STAMPS)/global_place.done
+place:        $(FLOW_STAMPS)/place.done
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# Through global placement, failing on an unconstrained endpoint, a constraint
+# that matches nothing, an illegal macro or an unconnected supply. make run
+# hides the tool's exit status, so the verdict line is required.
+ci-flow: $(FLOW_STAMPS)/global_place.done
+	@for mode in func shift; do \
+	  CHECK_MODE=$$mode CHECK_SDC=$(CURDIR)/constraints/$$mode.sdc CHECK_ODB=$(CURDIR)/$(CI_PLACED_ODB) \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_$$mode > /dev/null; \
+	  grep -E '^(ok|FAIL) ' $(FLOW_LOGS)/check_flow_$$mode.log; \
+	  grep -q "^FLOW CHECK PASSED: $$mode" $(FLOW_LOGS)/check_flow_$$mode.log || exit 1; \
+	done
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(FLOW_STAMPS)/global_place.done
+	PLACED_ODB=$(CI_PLACED_ODB) openroad -no_init -no_splash -exit \
+	  -log $(FLOW_LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+
+# Deliberate fault: a copy of the placed design with bank 0's payload SRAM
+# turned to face east and resp_valid moved to the west edge. The floorplan
+# check must run to its verdict and fail on that SRAM's orientation and
+# channel and on the pin side, and on nothing else.
+FAULT_DIR := $(FLOW_WORK)/fault
+check-floorplan-fault: $(FLOW_STAMPS)/global_place.done
+	@mkdir -p $(FAULT_DIR)
+	FAULT_IN=$(CI_PLACED_ODB) FAULT_OUT=$(FAULT_DIR)/placed_fault.odb \
+	  openroad -no_init -no_splash -exit flow/scripts/floorplan_fault.tcl > $(FAULT_DIR)/fault.log
+	! PLACED_ODB=$(FAULT_DIR)/placed_fault.odb openroad -no_init -no_splash -exit \
+	  scripts/check_floorplan.tcl > $(FAULT_DIR)/check.log
+	grep -E '^FAIL ' $(FAULT_DIR)/check.log
+	grep -q '^FLOORPLAN CHECK FAILED' $(FAULT_DIR)/check.log
+	grep -q '^FAIL  orientation .*g_bank.0..u_bank' $(FAULT_DIR)/check.log
+	grep -q '^FAIL  pins .*resp_valid' $(FAULT_DIR)/check.log
+	grep -q '^FAIL  channel .*g_bank.0..u_bank' $(FAULT_DIR)/check.log
+	test "$$(grep -c '^FAIL ' $(FAULT_DIR)/check.log)" -eq 3
+
+# ============================================================================
+# Picture
+# ============================================================================
+
+flow-picture: $(FLOW_STAMPS)/place.done
+	PICTURE_ODB=$(PLACED_ODB) PICTURE_PNG=$(FLOW_WORK)/placement.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/scripts/picture.tcl

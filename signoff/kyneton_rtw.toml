@@ -1,0 +1,66 @@
+# ----------------------------------------------------------------------------
+# kyneton_rtw.toml
+# Sign-off configuration of the Kyneton-RTW block
+# ----------------------------------------------------------------------------
+
+include = "signoff/kyneton_rtw.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/kyneton_rtw/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/kyneton_rtw/base/6_final.odb"
+gds   = "build/flow/results/asap7/kyneton_rtw/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The shipped models OR each write into the old word, and the register
+# file's model has other ports than its LEF, so every macro uses its own.
+[[macro]]
+name  = "fakeram_32x46"
+model = ["models/fakeram_32x46.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops and stitched into chains after synthesis"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each taken through its own reset synchronizer"
