@@ -3,13 +3,18 @@
 # Sign-off configuration of the Kyneton-RTW block
 # ----------------------------------------------------------------------------
 
-include = "signoff/kyneton_rtw.limits.toml"
+include = ["signoff/kyneton_rtw.limits.toml", "signoff/kyneton_rtw.sources.toml"]
 design  = "design.json"
 
+# An earlier stage's database can be judged with -D stage=3_place
+[vars]
+results = "build/flow/results/asap7/kyneton_rtw/base"
+stage   = "6_final"
+
 [files]
-synth = "build/flow/results/asap7/kyneton_rtw/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/kyneton_rtw/base/6_final.odb"
-gds   = "build/flow/results/asap7/kyneton_rtw/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/$stage.odb"
+gds   = "$results/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
