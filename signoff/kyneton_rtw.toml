@@ -69,3 +69,33 @@ scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each taken through its own reset synchronizer"
+
+# The crossing is a four-phase handshake. Request, acknowledge and the reset
+# hold and echo flags each enter a two-flop synchronizer in the other domain.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config.u_crossing_core.acknowledge", "u_config.u_crossing_core.core_echo",
+          "u_config.u_crossing_core.core_hold", "u_config.u_crossing_ring.request",
+          "u_config.u_crossing_ring.ring_echo", "u_config.u_crossing_ring.ring_hold"]
+reason = "handshake levels of the ring/core register crossing"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config.u_crossing_core.read_data"]
+to     = ["u_config.u_ring_node.fetch_data"]
+reason = "read data held stable by the core until the ring side has seen the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config.u_crossing_ring.access_addr", "u_config.u_crossing_ring.access_data",
+          "u_config.u_crossing_ring.access_write"]
+reason = "access held stable by the ring side from before it raises the request until it sees the acknowledge"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["tbl_resp_data[56]", "tbl_resp_data[57]", "tbl_resp_data[58]", "tbl_resp_data[59]"]
+reason = "bits 59 to 56 are reserved in every table entry format and are not read"
