@@ -15,6 +15,7 @@ include tb/bench.mk
 include model/model.mk
 include flow/flow.mk
 include flow/pdn_scan.mk
+include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -32,8 +33,14 @@ ci-early: ci-flow
 # Full sign-off
 # ----------------------------------------------------------------------------
 
-signoff: handoff scan-flush
-	$(SIGNOFF)
+# The command first, then the project's own checks, so that one miss does not
+# hide the others
+signoff: handoff
+	status=0; \
+	$(SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory scan-flush || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -99,3 +99,19 @@ reason = "access held stable by the ring side from before it raises the request 
 what   = "unread_input"
 names  = ["tbl_resp_data[56]", "tbl_resp_data[57]", "tbl_resp_data[58]", "tbl_resp_data[59]"]
 reason = "bits 59 to 56 are reserved in every table entry format and are not read"
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# A 3:2 rectangle at 50% utilization
+[[goal]]
+figure = "utilisation_pct"
+min    = 45
+max    = 55
+
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.485
+max    = 1.515

@@ -1,0 +1,115 @@
+# ----------------------------------------------------------------------------
+# checks.mk
+# Own checks of the targets that sign-off does not measure
+# ----------------------------------------------------------------------------
+
+CHECK_DIR       := build/checks
+CHECK_RESULTS   := $(or $(FLOW_RESULTS),build/flow/results/asap7/kyneton_rtw/base)
+CHECK_OPENROAD  := openroad -no_init -no_splash -exit -threads 4
+CHECK_MAKE      := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+CLOCK_TREE_ODB  ?= $(CHECK_RESULTS)/4_cts.odb $(CHECK_RESULTS)/6_final.odb
+CLOCK_FAULT_ODB ?= $(CHECK_RESULTS)/4_cts.odb
+SLVT_ODB        ?= $(CHECK_RESULTS)/6_final.odb
+
+FOURSTATE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FOURSTATE_MORE  := $(sort $(wildcard models/*.v)) tb/cells/ICGx1_ASAP7_75t_R.v tests/fourstate/fourstate_tb.sv
+FOURSTATE_FLAGS := -g2012 -s fourstate_tb
+
+OWN_CHECKS      := check-clock-tree check-slvt fourstate \
+                   check-clock-tree-fault check-slvt-fault fourstate-fault
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+# Every check runs, and the target fails if one did
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(CHECK_MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "OWN CHECKS PASS"
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Each database at the slow and the fast corner, one corner a session
+check-clock-tree:
+	@mkdir -p $(CHECK_DIR)/clock_tree
+	@failed=0; \
+	for odb in $(CLOCK_TREE_ODB); do \
+	  for corner in slow fast; do \
+	    log=$(CHECK_DIR)/clock_tree/$$(basename $$odb .odb)_$$corner.log; \
+	    CLOCK_ODB=$$odb CLOCK_CORNER=$$corner $(CHECK_OPENROAD) scripts/check_clock_tree.tcl > $$log 2>&1 || failed=1; \
+	    sed -n '/^\(database\|no\|unknown\) /,$$p' $$log; \
+	    grep -q '^CLOCK TREE \(PASS\|FAIL\)' $$log || { tail -5 $$log; failed=1; }; \
+	  done; \
+	done; \
+	test $$failed -eq 0
+
+# Deliberate fault: bank 0's payload SRAM clocked through ten added buffers
+# in a copy of the database. The check must fail at the slow corner, with
+# that SRAM's clock pin as the latest.
+check-clock-tree-fault:
+	@mkdir -p $(CHECK_DIR)/clock_tree_fault
+	FAULT_IN=$(CLOCK_FAULT_ODB) FAULT_OUT=$(CHECK_DIR)/clock_tree_fault/fault.odb \
+	  $(CHECK_OPENROAD) scripts/check_clock_tree_fault.tcl > $(CHECK_DIR)/clock_tree_fault/build.log 2>&1
+	grep '^Deliberate fault' $(CHECK_DIR)/clock_tree_fault/build.log
+	! CLOCK_ODB=$(CHECK_DIR)/clock_tree_fault/fault.odb CLOCK_CORNER=slow \
+	  $(CHECK_OPENROAD) scripts/check_clock_tree.tcl > $(CHECK_DIR)/clock_tree_fault/check.log 2>&1
+	sed -n '/^\(database\|no\|unknown\) /,$$p' $(CHECK_DIR)/clock_tree_fault/check.log
+	grep -q '^CLOCK TREE FAIL' $(CHECK_DIR)/clock_tree_fault/check.log
+	grep -q '^latency max .* at u_lookup/g_bank.0..u_bank/u_payload/u_sram/clk$$' $(CHECK_DIR)/clock_tree_fault/check.log
+
+# ============================================================================
+# Threshold voltages
+# ============================================================================
+
+check-slvt:
+	@mkdir -p $(CHECK_DIR)/slvt
+	@SLVT_ODB=$(SLVT_ODB) $(CHECK_OPENROAD) scripts/check_slvt.tcl > $(CHECK_DIR)/slvt/check.log 2>&1; \
+	status=$$?; \
+	sed -n '/^\(database\|no\|unknown\) /,$$p' $(CHECK_DIR)/slvt/check.log; \
+	grep -q '^SLVT SHARE PASS' $(CHECK_DIR)/slvt/check.log && test $$status -eq 0
+
+# Deliberate fault: every lookup-pipeline cell with an SLVT twin swapped to
+# it in a copy of the database. The check must fail on the share.
+check-slvt-fault:
+	@mkdir -p $(CHECK_DIR)/slvt_fault
+	FAULT_IN=$(SLVT_ODB) FAULT_OUT=$(CHECK_DIR)/slvt_fault/fault.odb \
+	  $(CHECK_OPENROAD) scripts/check_slvt_fault.tcl > $(CHECK_DIR)/slvt_fault/build.log 2>&1
+	grep '^Deliberate fault' $(CHECK_DIR)/slvt_fault/build.log
+	! SLVT_ODB=$(CHECK_DIR)/slvt_fault/fault.odb \
+	  $(CHECK_OPENROAD) scripts/check_slvt.tcl > $(CHECK_DIR)/slvt_fault/check.log 2>&1
+	sed -n '/^\(database\|no\|unknown\) /,$$p' $(CHECK_DIR)/slvt_fault/check.log
+	grep -q '^SLVT SHARE FAIL' $(CHECK_DIR)/slvt_fault/check.log
+
+# ============================================================================
+# Four-state simulation
+# ============================================================================
+
+# $(1): work folder, $(2): RTL files
+define fourstate_run
+	@mkdir -p $(1)
+	@iverilog $(FOURSTATE_FLAGS) -o $(1)/sim.vvp $(2) $(FOURSTATE_MORE) > $(1)/compile.log 2>&1 \
+	  || { grep -v 'constant selects' $(1)/compile.log | head -20; echo "FOURSTATE FAIL: Icarus cannot compile the design"; false; }
+	@vvp -n $(1)/sim.vvp > $(1)/sim.log 2>&1; cat $(1)/sim.log
+endef
+
+fourstate:
+	$(call fourstate_run,$(CHECK_DIR)/fourstate,$(FOURSTATE_RTL))
+	@grep -q '^FOURSTATE PASS' $(CHECK_DIR)/fourstate/sim.log
+
+# Deliberate fault: the response queue's occupancy count loses its reset in a
+# copy of the RTL, so resp_valid must turn unknown after reset.
+FOURSTATE_FAULT := $(CHECK_DIR)/fourstate_fault
+
+fourstate-fault:
+	@rm -rf $(FOURSTATE_FAULT) && mkdir -p $(FOURSTATE_FAULT)/rtl
+	@cp $(FOURSTATE_RTL) $(FOURSTATE_FAULT)/rtl/
+	sed -i "/^ *stored *<= '0;/d" $(FOURSTATE_FAULT)/rtl/krtw_resp_queue.sv
+	! cmp -s rtl/krtw_resp_queue.sv $(FOURSTATE_FAULT)/rtl/krtw_resp_queue.sv
+	$(call fourstate_run,$(FOURSTATE_FAULT),$(addprefix $(FOURSTATE_FAULT)/,$(FOURSTATE_RTL)))
+	@grep -q '^FOURSTATE FAIL' $(FOURSTATE_FAULT)/sim.log
+	@grep -q '^unknown resp_valid' $(FOURSTATE_FAULT)/sim.log
