@@ -119,7 +119,9 @@ module krtw_resolve
       r5_syndrome <= '0;
       r5_parity   <= 1'b0;
     end
-    r5_offset   <= r4.req.addr[ADDR_W-1 -: UNIT_W] - base;
+
+    // Plain range select, Icarus fails on an indexed part-select of a struct member
+    r5_offset   <= r4.req.addr[ADDR_W-1:ADDR_W-UNIT_W] - base;
     r5_bank     <= selected_bank;
     r5_index    <= selected_index;
   end

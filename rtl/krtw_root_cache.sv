@@ -41,6 +41,7 @@ module krtw_root_cache
   logic [WALKERS-1:0]    eligible;
   logic [WALKER_W-1:0]   selected;
   logic [WINDOW_W-1:0]   selected_window;
+  window_cfg_t           selected_cfg;
   logic                  installing;
 
   // ==========================================================================
@@ -62,6 +63,9 @@ module krtw_root_cache
 
   assign selected_window = window[selected];
   assign installing      = (eligible != '0) && install[selected];
+
+  // Element taken out first, Icarus fails on a field of a variably indexed element
+  assign selected_cfg = window_cfg[selected_window];
 
   // ==========================================================================
   // Roots
@@ -98,8 +102,8 @@ module krtw_root_cache
 
   always_ff @(posedge clk) begin
     if (eligible != '0) begin
-      result_enable <= window_cfg[selected_window].enable;
-      result_index  <= window_cfg[selected_window].root_index;
+      result_enable <= selected_cfg.enable;
+      result_index  <= selected_cfg.root_index;
       result_cached <= root_valid[selected_window];
       result_size   <= root_size[selected_window];
       result_width  <= root_width[selected_window];

@@ -226,15 +226,17 @@ module krtw_sched
     end
   end
 
-  // Lookups and replays probe one unit, fills and invalidations a range
+  // Lookups and replays probe one unit, fills and invalidations a range.
+  // The address is cut with a plain range select, because Icarus fails on
+  // an indexed part-select of a struct member.
   always_comb begin
     operand_next             = '0;
     operand_next.read        = entering.kind.lookup || entering.kind.replay;
     operand_next.fill        = entering.kind.fill;
     operand_next.inval       = entering.kind.inval;
     operand_next.window      = entering.req.window;
-    operand_next.probe_base  = entering.req.addr[ADDR_W-1 -: UNIT_W];
-    operand_next.probe_limit = entering.req.addr[ADDR_W-1 -: UNIT_W];
+    operand_next.probe_base  = entering.req.addr[ADDR_W-1:ADDR_W-UNIT_W];
+    operand_next.probe_limit = entering.req.addr[ADDR_W-1:ADDR_W-UNIT_W];
 
     if (entering.kind.inval) begin
       operand_next.any_window  = inv.all_windows;

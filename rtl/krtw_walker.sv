@@ -137,7 +137,8 @@ module krtw_walker
   // Checks
   // ==========================================================================
 
-  assign unit_address   = request.addr[ADDR_W-1 -: UNIT_W];
+  // Plain range select, Icarus fails on an indexed part-select of a struct member
+  assign unit_address   = request.addr[ADDR_W-1:ADDR_W-UNIT_W];
   assign remaining_mask = low_mask(remaining);
   assign region_start   = unit_address & ~remaining_mask;
 
@@ -163,6 +164,7 @@ module krtw_walker
   // State
   // ==========================================================================
 
+  // A choice between two states is cast to state_t, as Icarus requires
   always_comb begin
     state_next = state;
 
@@ -185,7 +187,7 @@ module krtw_walker
 
       REPLAY_WAIT: begin
         if (replay_done) begin
-          state_next = replay_hit ? IDLE : ROOT_REQUEST;
+          state_next = state_t'(replay_hit ? IDLE : ROOT_REQUEST);
         end
       end
 
@@ -210,7 +212,7 @@ module krtw_walker
       end
 
       ROOT_CHECK: begin
-        state_next = (entry_error || root_fault) ? RESPONSE_REQUEST : ROOT_INSTALL;
+        state_next = state_t'((entry_error || root_fault) ? RESPONSE_REQUEST : ROOT_INSTALL);
       end
 
       ROOT_INSTALL: begin
@@ -220,11 +222,11 @@ module krtw_walker
       end
 
       SIZE_CHECK: begin
-        state_next = size_fault ? RESPONSE_REQUEST : LEVEL_START;
+        state_next = state_t'(size_fault ? RESPONSE_REQUEST : LEVEL_START);
       end
 
       LEVEL_START: begin
-        state_next = level_fault ? RESPONSE_REQUEST : LEVEL_KEY;
+        state_next = state_t'(level_fault ? RESPONSE_REQUEST : LEVEL_KEY);
       end
 
       LEVEL_KEY: begin
@@ -241,7 +243,7 @@ module krtw_walker
         if (cache_done && !cache_hit) begin
           state_next = READ_REQUEST;
         end else if (cache_done) begin
-          state_next = last_level ? RESPONSE_REQUEST : LEVEL_START;
+          state_next = state_t'(last_level ? RESPONSE_REQUEST : LEVEL_START);
         end
       end
 
@@ -255,7 +257,7 @@ module krtw_walker
         if (response_valid && stale_read) begin
           state_next = ROOT_REQUEST;
         end else if (response_valid) begin
-          state_next = (level == 2'd0) ? ROOT_CHECK : ENTRY_CHECK;
+          state_next = state_t'((level == 2'd0) ? ROOT_CHECK : ENTRY_CHECK);
         end
       end
 
@@ -271,16 +273,16 @@ module krtw_walker
 
       INSERT: begin
         if (cache_grant) begin
-          state_next = last_level ? RESPONSE_REQUEST : LEVEL_START;
+          state_next = state_t'(last_level ? RESPONSE_REQUEST : LEVEL_START);
         end
       end
 
       LEAF_LENGTH: begin
-        state_next = (length == '0) ? RESPONSE_REQUEST : LEAF_CHECK;
+        state_next = state_t'((length == '0) ? RESPONSE_REQUEST : LEAF_CHECK);
       end
 
       LEAF_CHECK: begin
-        state_next = leaf_fault ? RESPONSE_REQUEST : FILL_REQUEST;
+        state_next = state_t'(leaf_fault ? RESPONSE_REQUEST : FILL_REQUEST);
       end
 
       FILL_REQUEST,
@@ -306,11 +308,11 @@ module krtw_walker
         end
 
         READ_REQUEST: begin
-          state_next = read_grant ? READ_WAIT : ROOT_REQUEST;
+          state_next = state_t'(read_grant ? READ_WAIT : ROOT_REQUEST);
         end
 
         READ_WAIT: begin
-          state_next = response_valid ? ROOT_REQUEST : READ_WAIT;
+          state_next = state_t'(response_valid ? ROOT_REQUEST : READ_WAIT);
         end
 
         default: begin
@@ -336,9 +338,16 @@ module krtw_walker
   // Walk data
   // ==========================================================================
 
-  assign data_enable = (state inside {TAKE, ROOT_WAIT, ROOT_ADDRESS, ROOT_CHECK,
-                                      SIZE_CHECK, LEVEL_START, LEVEL_KEY,
-                                      ENTRY_CHECK, LEAF_LENGTH, LEAF_CHECK})
+  assign data_enable = state == TAKE
+                    || state == ROOT_WAIT
+                    || state == ROOT_ADDRESS
+                    || state == ROOT_CHECK
+                    || state == SIZE_CHECK
+                    || state == LEVEL_START
+                    || state == LEVEL_KEY
+                    || state == ENTRY_CHECK
+                    || state == LEAF_LENGTH
+                    || state == LEAF_CHECK
                     || (state == READ_WAIT && response_valid)
                     || (state == PROBE_WAIT && cache_done)
                     || ((state == PROBE_REQUEST || state == INSERT) && cache_grant);
@@ -447,15 +456,15 @@ module krtw_walker
   // ==========================================================================
 
   assign idle          = state == IDLE;
-  assign root_request  = state inside {ROOT_REQUEST, ROOT_INSTALL};
+  assign root_request  = state == ROOT_REQUEST || state == ROOT_INSTALL;
   assign root_install  = state == ROOT_INSTALL;
-  assign cache_request = state inside {PROBE_REQUEST, INSERT};
+  assign cache_request = state == PROBE_REQUEST || state == INSERT;
   assign cache_insert  = state == INSERT;
   assign read_request  = state == READ_REQUEST;
   assign read_waiting  = state == READ_WAIT;
   assign window        = request.window;
 
-  assign op_request = state inside {REPLAY_REQUEST, FILL_REQUEST, RESPONSE_REQUEST};
+  assign op_request = state == REPLAY_REQUEST || state == FILL_REQUEST || state == RESPONSE_REQUEST;
 
   always_comb begin
     case (state)
