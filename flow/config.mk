@@ -90,3 +90,37 @@ export SKIP_REPORT_METRICS           = 1
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+export PRE_CTS_TCL            = $(HOOK_DIR)/cts_prepare.tcl
+export POST_CTS_TCL           = $(HOOK_DIR)/cts_repair.tcl
+
+# Strong buffers throughout. An SLVT tree left the walkers' clock-gate
+# enables 24 ps short at the slow corner, and repair did not mend them.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+
+# Repair runs in the POST hook, once the SDC has been read again with the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Hold is repaired with margin for extracted parasitics and for flat timing
+# at the top
+export HOLD_SLACK_MARGIN      = 15
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/route_report.tcl
+
+# ============================================================================
+# Final
+# ============================================================================
+
+# The grid's drop is judged at sign-off from the top level's bumps. The stock
+# analysis feeds every strap, and stops on M8 and M9, which carry no
+# resistance in the platform's data.
+export PWR_NETS_VOLTAGES     =
+export GND_NETS_VOLTAGES     =

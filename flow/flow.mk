@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # flow.mk
-# Implementation stages through placement
+# Implementation stages from synthesis to GDS
 # ----------------------------------------------------------------------------
 
 FLOW_WORK     := build/flow
@@ -12,6 +12,8 @@ FLOW_CORES    := 8
 
 CI_PLACED_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
 PLACED_ODB    := $(FLOW_RESULTS)/3_place.odb
+FINAL_ODB     := $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS     := $(FLOW_RESULTS)/6_final.gds
 
 # The platform sets DONT_USE_CELLS after the design's settings, so the list is
 # given on the command line. DFFHQx4 has no scan twin. The clock gates that
@@ -27,7 +29,7 @@ ORFS = env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) --no-print-directory \
          NUM_CORES=$(FLOW_CORES) \
          DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan global-place place ci-flow check-floorplan check-floorplan-fault flow-picture
+.PHONY: synth floorplan global-place place cts global-route route final ci-flow check-floorplan check-floorplan-fault flow-picture
 
 # ============================================================================
 # Stage inputs
@@ -41,11 +43,29 @@ FLOORPLAN_INPUTS    = $(FLOW_STAMPS)/synth.sum flow/scripts/floorplan.tcl flow/s
                       flow/scripts/macros.tcl flow/scripts/scan_swap.tcl flow/scripts/pdn.tcl
 GLOBAL_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sum flow/scripts/scan_stitch.tcl
 PLACE_INPUTS        = $(FLOW_STAMPS)/global_place.sum flow/scripts/place_repair.tcl
+CTS_INPUTS          = $(FLOW_STAMPS)/place.sum flow/config.mk:Clock_tree constraints/func.sdc \
+                      flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl
+GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts.sum flow/config.mk:Routing flow/scripts/route_report.tcl
+ROUTE_INPUTS        = $(FLOW_STAMPS)/global_route.sum flow/config.mk:Routing
+FINAL_INPUTS        = $(FLOW_STAMPS)/route.sum flow/config.mk:Final
+
+# The settings from the clock tree on are left out of the synthesis checksum
+# (flow/config.mk), and each later stage counts its own section of them
+# (flow/config.mk:Title), so that a change redoes only the stages that read it.
+LATE_CONFIG = /^. Clock tree$$/
 
 # Rewritten only when the content differs
 define checksum
 	@mkdir -p $(FLOW_STAMPS)
-	@{ sha256sum $(1); echo "dont_use $(FLOW_DONT_USE) variant $(FLOW_VARIANT)"; } > $@.new
+	@{ for file in $(1); do \
+	     case $$file in \
+	       flow/config.mk)      sed '$(LATE_CONFIG),$$d' $$file | head -n -2 ;; \
+	       flow/config.mk:*)    awk -v title="$$(echo $${file#*:} | tr _ ' ')" \
+	                              '/^# [A-Z]/ && last ~ /^# =+$$/ { on = ($$0 == "# " title) } on; { last = $$0 }' flow/config.mk ;; \
+	       *)                   cat $$file ;; \
+	     esac | sha256sum | sed "s|-\$$|$$file|"; \
+	   done; \
+	   echo "dont_use $(FLOW_DONT_USE) variant $(FLOW_VARIANT)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -57,12 +77,21 @@ $(FLOW_STAMPS)/global_place.sum: $(FLOW_STAMPS)/floorplan.sum FORCE
 	$(call checksum,$(GLOBAL_PLACE_INPUTS))
 $(FLOW_STAMPS)/place.sum: $(FLOW_STAMPS)/global_place.sum FORCE
 	$(call checksum,$(PLACE_INPUTS))
+$(FLOW_STAMPS)/cts.sum: $(FLOW_STAMPS)/place.sum FORCE
+	$(call checksum,$(CTS_INPUTS))
+$(FLOW_STAMPS)/global_route.sum: $(FLOW_STAMPS)/cts.sum FORCE
+	$(call checksum,$(GLOBAL_ROUTE_INPUTS))
+$(FLOW_STAMPS)/route.sum: $(FLOW_STAMPS)/global_route.sum FORCE
+	$(call checksum,$(ROUTE_INPUTS))
+$(FLOW_STAMPS)/final.sum: $(FLOW_STAMPS)/route.sum FORCE
+	$(call checksum,$(FINAL_INPUTS))
 
 .PHONY: FORCE
 FORCE:
 
 # A missing result forces its stage again
 $(FLOW_RESULTS)/%.odb: ;
+$(FLOW_RESULTS)/%.gds: ;
 
 # ============================================================================
 # Stages
@@ -84,10 +113,32 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.sum $(FLOW_STAMPS)/global_place.
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	@touch $@
 
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.sum $(FLOW_STAMPS)/place.done $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-cts
+	@touch $@
+
+# Global routing stops on overflow. Its timing report
+# (5_1_grt_timing.rpt) decides whether detailed routing is worth starting.
+$(FLOW_STAMPS)/global_route.done: $(FLOW_STAMPS)/global_route.sum $(FLOW_STAMPS)/cts.done $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_1_grt
+	@touch $@
+
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.sum $(FLOW_STAMPS)/global_route.done $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@touch $@
+
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.sum $(FLOW_STAMPS)/route.done $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
+	$(ORFS) do-finish do-gds
+	@touch $@
+
 synth:        $(FLOW_STAMPS)/synth.done
 floorplan:    $(FLOW_STAMPS)/floorplan.done
 global-place: $(FLOW_STAMPS)/global_place.done
 place:        $(FLOW_STAMPS)/place.done
+cts:          $(FLOW_STAMPS)/cts.done
+global-route: $(FLOW_STAMPS)/global_route.done
+route:        $(FLOW_STAMPS)/route.done
+final:        $(FLOW_STAMPS)/final.done
 
 # ============================================================================
 # Checks
@@ -131,6 +182,8 @@ check-floorplan-fault: $(FLOW_STAMPS)/global_place.done
 # Picture
 # ============================================================================
 
-flow-picture: $(FLOW_STAMPS)/place.done
-	PICTURE_ODB=$(PLACED_ODB) PICTURE_PNG=$(FLOW_WORK)/placement.png QT_QPA_PLATFORM=offscreen \
+flow-picture: $(FLOW_STAMPS)/final.done
+	PICTURE_ODB=$(FINAL_ODB) PICTURE_PNG=$(FLOW_WORK)/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/scripts/picture.tcl
+
+include flow/handoff.mk
