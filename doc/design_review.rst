@@ -143,7 +143,8 @@ passed.
      - North band of about 48 um and bank strips of about 16 um.
      - First floorplan run, with legal macro placement checked in CI, and the
        layout picture.
-     - open, awaits the first placement run
+     - passed at the trial placement (run 2, north band 58.6 um, floorplan
+       check in CI)
    * - 12
      - The nine SRAMs alone draw 1.4 W/mm2. With one feed point per bump, a
        comparable ASAP7 grid reads 2.7% against the 2% limit.
@@ -169,14 +170,17 @@ passed.
      - medium
      - The syndrome moves into R5, and the offset is computed before R6.
      - Placed timing at the slow corner in the run record of the trial netlist.
-     - open, awaits the first placement run
+     - passed at the trial placement (run 2: 346 ps of slack into the payload
+       SRAMs and 409 ps out of them)
    * - 15
      - One ICGx1 driving the 53 data flops of an entry (about 25 fF) gives a
        clock slew far above the 60 ps limit.
      - low
      - The clock tree is built below each gate.
      - Clock slew in the sign-off clock check after the first clock tree.
-     - open, awaits the first clock tree run
+     - open: each gate has its own tree (run 3) and no clock pin exceeded
+       60 ps in the flow's placement estimate, but the sign-off clock check
+       has not run
 
 2 Second review
 ===============

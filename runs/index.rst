@@ -14,11 +14,15 @@ Run   Record                      Stage         Commit     WNS      TNS     Hold
 ====  ==========================  ============  =========  =======  ======  ========  =====  ======  ==========================
 1     `first_synthesis`_          synthesis     85513c4    n/a      n/a     n/a       n/a    n/a     11,927 (incl. SRAMs)
 2     `trial_placement`_          placement     8128ff7    +2.5     0       -10.2     0      n/a     8,885
+3     `clock_tree_and_route`_     global route  8128ff7    -15.9    -969.3  +15.0     0      failed  not recorded
 ====  ==========================  ============  =========  =======  ======  ========  =====  ======  ==========================
 
-Slack at placement is with ideal clocks and placement parasitics. The hold
-figure is before hold repair, which belongs to the clock-tree stage. Overflow is
+Slack at placement is with ideal clocks and placement parasitics, and the hold
+figure there is before hold repair. Run 3's figures are after global routing,
+with global-route parasitics; its detailed routing failed, so it has no DRC
+count. Run 3 used the flow of commit 8ca1c8f on the RTL of commit 8128ff7. Overflow is
 that of global routing run on the placed database.
 
 .. _first_synthesis: first_synthesis.rst
 .. _trial_placement: trial_placement.rst
+.. _clock_tree_and_route: clock_tree_and_route.rst
