@@ -78,7 +78,17 @@ grid's M5 straps run over the SRAMs at a 2.16 um pitch with no halo, and may
 leave the M4 pins of that edge no access, so the grid over the pin edges of the
 SRAMs is the first thing to change.
 
-4 Not run
+4 Scan
+======
+
+The scan flush of the clock-tree database (``scripts/scan_flush.tcl`` on
+``4_cts.odb``) passed every chain::
+
+    PASS chain  0  length   673  measured   673  clk
+    PASS chain 15  length   151  measured   151  ring_clk
+    SCAN FLUSH PASSED: 16 chains
+
+5 Not run
 =========
 
 Final stage, GDS, hand-off views, the full sign-off run and the ECO stage.
