@@ -71,12 +71,16 @@ Detailed routing stopped after 17 minutes, in the first iteration::
     [ERROR DRT-0255] Maze Route cannot find path of net u_miss/take_req\[27\] in worker of routeBox ( 79800 95760 ) ( 83790 99750 ).
     Error: detail_route.tcl, 54 DRT-0255
 
-Every failing net ends at the pending buffer's pin edge (x near 83.7 um,
+Every failing net ends at the pending buffer's pin edge (x near 83.6 um,
 y from 95 to 124 um). A second detailed route, started from the first clock-tree
-build, failed in the same place. The cause is not yet confirmed. The macro
-grid's M5 straps run over the SRAMs at a 2.16 um pitch with no halo, and may
-leave the M4 pins of that edge no access, so the grid over the pin edges of the
-SRAMs is the first thing to change.
+build, failed in the same place. A look at ``5_1_grt.odb`` found no supply
+shape on M1 to M5 within 1.5 um east of that edge (only M6 to M9 straps and
+their vias), so the grid is not the cause. The edge carries the register
+file's 208 pins at a 0.144 um pitch on M4, and 161 cells (most of them hold
+buffers) stand within 2.4 um of it, inside the soft keep-out. Pin access at
+the densest pin edge of the block is the likely cause. A wider channel in front
+of the register file, with a hard keep-out for the first micrometre, is the
+next change. The failing clock net (``sram_clock_4``) has no non-default rule.
 
 4 Scan
 ======
