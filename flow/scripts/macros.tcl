@@ -36,6 +36,16 @@ proc place_sram {inst x y orientation channel} {
     set edge [expr {$x + $width}]
   }
   create_blockage -region [list $edge $y [expr {$edge + $channel}] [expr {$y + $height}]] -soft
+
+  # No cell stands in the first micrometre in front of the pins. The register
+  # file's 208 pins at 0.144 um left detailed routing no access to some of them
+  # with hold buffers placed against the edge (DRT-0255).
+  if {$orientation eq "R0"} {
+    set clear_edge [expr {$x - $::pin_clearance}]
+  } else {
+    set clear_edge [expr {$x + $width}]
+  }
+  create_blockage -region [list $clear_edge $y [expr {$clear_edge + $::pin_clearance}] [expr {$y + $height}]]
   return [expr {$x + $width}]
 }
 
@@ -62,8 +72,10 @@ set core_top    [micron [$core yMax]]
 set site_width  [micron [$site getWidth]]
 set row_height  [micron [$site getHeight]]
 
-# Room in front of each pin edge for the hold buffers of the SRAM inputs
-set channel 6.0
+# Room in front of each pin edge for the hold buffers of the SRAM inputs,
+# the first part of it kept free for pin access
+set channel           6.0
+set ::pin_clearance   1.0
 
 # ============================================================================
 # North band: walk cache and pending buffer
