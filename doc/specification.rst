@@ -863,7 +863,9 @@ Ring node, crossing        south-east, next to the ring pins
 =========================  ======================================================
 
 A channel of about 6 um is left in front of each SRAM pin edge for the hold
-buffers of its inputs. The four walk-cache SRAMs (50.2 um of macro width) and
+buffers of its inputs. Its first micrometre is kept free of cells, so that the
+router can reach every pin of the densest edge (the pending buffer's 208 pins
+at 0.144 um). The four walk-cache SRAMs (50.2 um of macro width) and
 the pending buffer (8.4 um), each with its channel, take about 89 um of the band
 from the west edge. The miss-path logic (about 15,000 cells, 2,250 um2) fills
 the remaining 81 um of the band, which puts the band at about 57% utilization
