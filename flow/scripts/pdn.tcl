@@ -43,11 +43,13 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.100 -pitch 5.4  -offset 1.000 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.100 -pitch 5.4  -offset 1.000 -extend_to_boundary
 
-# The default via arrays above M6 break the deck's cut spacing
+# The default via arrays above M6 break the deck's cut spacing. Between M6
+# and M7 the cuts stand 34 nm apart across the strap at a single pitch, and
+# V6 needs 45 nm, so the arrays there keep one column per 0.34 um.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -76,5 +78,5 @@ add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4  -off
 
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid sram -layers {M7 M8}

@@ -11,6 +11,9 @@ detailed_placement
 optimize_mirroring
 utl::info FLW 900 "Placement violations [check_placement -verbose]."
 
+# Cells added by repair have no supply connections yet
+global_connect
+
 # Placement timing report
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
