@@ -7,7 +7,7 @@ FLOW_WORK     := build/flow
 FLOW_VARIANT  := base
 FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/kyneton_rtw/$(FLOW_VARIANT)
 FLOW_LOGS     := $(FLOW_WORK)/logs/asap7/kyneton_rtw/$(FLOW_VARIANT)
-FLOW_STAMPS   := $(FLOW_WORK)/stamps
+FLOW_STAMPS   := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 FLOW_CORES    := 8
 
 CI_PLACED_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -63,9 +63,9 @@ define checksum
 	       flow/config.mk:*)    awk -v title="$$(echo $${file#*:} | tr _ ' ')" \
 	                              '/^# [A-Z]/ && last ~ /^# =+$$/ { on = ($$0 == "# " title) } on; { last = $$0 }' flow/config.mk ;; \
 	       *)                   cat $$file ;; \
-	     esac | sha256sum | sed "s|-\$$|$$file|"; \
+	     esac | sha256sum | sed "s|-\$$|$${file#$(FLOW_STAMPS)/}|"; \
 	   done; \
-	   echo "dont_use $(FLOW_DONT_USE) variant $(FLOW_VARIANT)"; } > $@.new
+	   echo "dont_use $(FLOW_DONT_USE)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -92,6 +92,31 @@ FORCE:
 # A missing result forces its stage again
 $(FLOW_RESULTS)/%.odb: ;
 $(FLOW_RESULTS)/%.gds: ;
+
+# ============================================================================
+# Variants
+# ============================================================================
+
+# A variant starts from copies of another variant's stages up to and
+# including STAGE (make variant FLOW_VARIANT=new FROM=base STAGE=place), so
+# that a change to a later stage is judged without running the earlier ones
+# again. Stamps and results are kept apart for each variant.
+STAGE_FILES = synth:1_ floorplan:2_ global_place:3_1_,3_2_,3_3_ place:3_4_,3_5_,3_place \
+              cts:4_ global_route:5_1_ route:5_2_,5_3_,5_route final:6_
+
+.PHONY: variant
+variant:
+	@test -n "$(FROM)" -a -n "$(STAGE)" || { echo "FROM and STAGE are required"; exit 1; }
+	@mkdir -p $(FLOW_STAMPS) $(FLOW_RESULTS)
+	@for entry in $(STAGE_FILES); do \
+	  stage=$${entry%%:*}; \
+	  for prefix in $$(echo $${entry#*:} | tr , ' '); do \
+	    cp -p $(FLOW_WORK)/results/asap7/kyneton_rtw/$(FROM)/$$prefix* $(FLOW_RESULTS)/; \
+	  done; \
+	  cp -p $(FLOW_WORK)/stamps/$(FROM)/$$stage.sum $(FLOW_WORK)/stamps/$(FROM)/$$stage.done $(FLOW_STAMPS)/; \
+	  test $$stage = $(STAGE) && break; \
+	done; \
+	cp -p $(FLOW_WORK)/results/asap7/kyneton_rtw/$(FROM)/{clock_period.txt,mem.json,scan_chains.txt} $(FLOW_RESULTS)/
 
 # ============================================================================
 # Stages
