@@ -102,6 +102,11 @@ export POST_CTS_TCL           = $(HOOK_DIR)/cts_repair.tcl
 # enables 24 ps short at the slow corner, and repair did not mend them.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 
+# Leaf buffers of up to 30 registers within 60 um, one level fewer than the
+# builder's own clusters on the register tree
+export CTS_CLUSTER_SIZE       = 30
+export CTS_CLUSTER_DIAMETER   = 60
+
 # Repair runs in the POST hook, once the SDC has been read again with the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 

@@ -83,9 +83,12 @@ if {[file exists $spef_file]} {
   read_spef $spef_file
   set parasitics "extracted, [file tail $spef_file]"
 } else {
+  # The tree is routed on M4 and M5, and the flow builds it with M5's
+  # values, which the platform's clock wire model (51 ohm/um) overstates
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-  set parasitics "estimated from placement"
+  set parasitics "estimated from placement, clock wires at M5 values"
 }
 
 # ============================================================================
