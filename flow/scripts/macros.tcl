@@ -24,7 +24,36 @@ proc sram_instances {master_name} {
 # Places an SRAM and keeps global placement out of the channel in front of
 # its pins, which are all on its west edge in R0 and on its east edge in MY.
 # Returns the x of its east side.
+#
+# The pins are 24 nm squares on M4. Where an M5 track crosses them, the
+# router reaches each pin by a via onto that one track, which at the register
+# file's 0.144 um pitch left some pins with no path (DRT-0255). The SRAM is
+# shifted by less than one M5 pitch so that its pins lie midway between two
+# tracks, and each pin is reached along its own M4 track.
 proc place_sram {inst x y orientation channel} {
+  set block  [ord::get_db_block]
+  set master [$inst getMaster]
+  set dbu    [$block getDbUnitsPerMicron]
+  set grid   [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+  lassign [$grid getGridPatternX 0] track_origin - track_step
+
+  set pin_width 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set pin_width [[$mterm getBBox] dx]
+      break
+    }
+  }
+  set x_dbu [expr {round($x * $dbu)}]
+  if {$orientation eq "R0"} {
+    set pin_left $x_dbu
+  } else {
+    set pin_left [expr {$x_dbu + [$master getWidth] - $pin_width}]
+  }
+  set wanted [expr {($track_step - $pin_width) / 2}]
+  set shift  [expr {($wanted - ($pin_left - $track_origin)) % $track_step}]
+  set x      [expr {($x_dbu + $shift) / double($dbu)}]
+
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 
@@ -37,9 +66,9 @@ proc place_sram {inst x y orientation channel} {
   }
   create_blockage -region [list $edge $y [expr {$edge + $channel}] [expr {$y + $height}]] -soft
 
-  # No cell stands in the first micrometre in front of the pins. The register
-  # file's 208 pins at 0.144 um left detailed routing no access to some of them
-  # with hold buffers placed against the edge (DRT-0255).
+  # No cell stands in the first micrometre in front of the pins, so that
+  # each pin's M4 track is clear where it leaves the edge. On its own this
+  # did not cure DRT-0255 at the register file, which the shift above did.
   if {$orientation eq "R0"} {
     set clear_edge [expr {$x - $::pin_clearance}]
   } else {
