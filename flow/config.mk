@@ -129,3 +129,10 @@ export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/route_report.tcl
 # resistance in the platform's data.
 export PWR_NETS_VOLTAGES     =
 export GND_NETS_VOLTAGES     =
+
+# ============================================================================
+# Hand-off
+# ============================================================================
+
+# The typical corner serves only the hand-off timing model
+export TYP_LIB_FILES         = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

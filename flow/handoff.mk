@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 HANDOFF        := build/handoff
-HANDOFF_INPUTS  = $(FLOW_STAMPS)/final.sum constraints/func.sdc constraints/shift.sdc \
+HANDOFF_INPUTS  = $(FLOW_STAMPS)/final.sum flow/config.mk:Hand-off constraints/func.sdc constraints/shift.sdc \
                   flow/scripts/handoff_corner.tcl flow/scripts/handoff_views.tcl
 
 .PHONY: handoff
@@ -18,7 +18,7 @@ $(FLOW_STAMPS)/handoff.sum: $(FLOW_STAMPS)/final.sum FORCE
 # tested for.
 $(FLOW_STAMPS)/handoff.done: $(FLOW_STAMPS)/handoff.sum $(FLOW_STAMPS)/final.done
 	@mkdir -p $(HANDOFF)
-	@for corner in slow fast; do \
+	@for corner in slow typ fast; do \
 	  HANDOFF_DIR=$(CURDIR)/$(HANDOFF) $(ORFS) run CORNERS=$$corner \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_corner.tcl RUN_LOG_NAME_STEM=handoff_$$corner > /dev/null; \
 	  test -s $(HANDOFF)/kyneton_rtw_$$corner.lib || exit 1; \
