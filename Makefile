@@ -23,8 +23,10 @@ include scripts/checks.mk
 
 ci: ci-signoff ci-flow ci-early check-floorplan
 
+# Coverage joined at RTL freeze. The sign-off checks and the flow run side
+# by side under make -j2.
 ci-signoff:
-	$(SIGNOFF) --only lock,design,bench,mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
 ci-early: ci-flow
 	$(SIGNOFF) --early $(CI_PLACED_ODB)
@@ -39,6 +41,7 @@ signoff: handoff
 	status=0; \
 	$(SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory scan-flush || status=1; \
+	$(MAKE) --no-print-directory scan-flush-fault || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -3,8 +3,8 @@
 # Scan flush simulation and bump feed points
 # ----------------------------------------------------------------------------
 
-# The placed database by default; SCAN_DESIGN may name the routed netlist
-SCAN_DESIGN  ?= $(PLACED_ODB)
+# The routed database by default; SCAN_DESIGN may name an earlier one
+SCAN_DESIGN  ?= $(FINAL_ODB)
 SCAN_CHAINS  ?= $(FLOW_RESULTS)/scan_chains.txt
 SCAN_WORK    := build/scan_flush
 FAULT_CHAIN  := 3
@@ -17,12 +17,12 @@ POWER_ODB    ?= $(FLOW_RESULTS)/2_floorplan.odb
 # Scan
 # ============================================================================
 
-scan-flush: $(FLOW_STAMPS)/place.done
+scan-flush: $(FLOW_STAMPS)/final.done
 	tclsh scripts/scan_flush.tcl -design $(SCAN_DESIGN) -chains $(SCAN_CHAINS) -out $(SCAN_WORK)/design
 
 # Deliberate fault: one SI pin tied low in a copy of the netlist. The flush
 # must fail on that chain and on no other.
-scan-flush-fault: $(FLOW_STAMPS)/place.done
+scan-flush-fault: $(FLOW_STAMPS)/final.done
 	@mkdir -p $(SCAN_WORK)
 	@if tclsh scripts/scan_flush.tcl -design $(SCAN_DESIGN) -chains $(SCAN_CHAINS) \
 	    -out $(SCAN_WORK)/fault -fault $(FAULT_CHAIN) > $(SCAN_WORK)/fault.log 2>&1; then \
