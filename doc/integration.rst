@@ -6,8 +6,8 @@ Kyneton-RTW integration notes
 =======
 
 Kyneton-RTW is delivered as one hard block, ``kyneton_rtw``, placed once beside
-each of the 16 host ports of the switch. The block is a 3:2 rectangle of about
-170 x 113 um, which is to be derived again at RTL freeze. It is delivered in two
+each of the 16 host ports of the switch. The block is a 3:2 rectangle of
+189.972 x 126.630 um, fixed at RTL freeze. It is delivered in two
 revisions. The base has its table port on the north edge. Revision B moves the
 table port to the east edge for the top-level floorplan that places the
 memory-fabric stop beside the crossbar, and tightens two port budgets. Revision
@@ -125,9 +125,8 @@ share the 2% between the levels.
 ======
 
 The block has 16 scan chains. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``. Chains 0 to 14 are clocked by ``clk`` and are balanced to
-within one flop (about 640 flops each, to be derived again at RTL freeze).
-Chain 15 is clocked by ``ring_clk``. Shifting takes ``scan_en`` = 1 and
+``scan_out[i]``. Chains 0 to 14 are clocked by ``clk`` and hold 672 or 673
+flops each. Chain 15 is clocked by ``ring_clk`` and holds 151 flops. Shifting takes ``scan_en`` = 1 and
 ``scan_mode`` = 1, with both clocks at 100 MHz, and the clock gates pass the
 clock while ``scan_en`` is 1. The scan ports are added by the flow, and in the
 RTL ``scan_out`` is tied to 0.

@@ -808,10 +808,10 @@ Every flop is scanned. Synthesis maps to ``DFFHQNx1`` to ``DFFHQNx3``
 (``DFFHQx4`` has no scan equivalent), and a flow script replaces them with
 ``SDFHx1`` family cells and stitches 16 chains by placement. Chains 0 to 14 are
 on ``clk`` and are balanced to within one flop. Chain 15 is on ``ring_clk`` and
-holds the ring domain. No chain ends on the first stage of a synchronizer. With
-the flop count estimated in section 16 for ``ENTRIES`` = 16, all but a few
-hundred of them on ``clk``, each ``clk`` chain holds about 640 flops and shifts
-in about 6.4 us at 100 MHz.
+holds the ring domain. No chain ends on the first stage of a synchronizer. The
+frozen RTL has 10,239 flops after the floorplan (section 16.1), 10,088 of them on ``clk``, so chains
+0 to 14 hold 672 or 673 flops each and shift in 6.73 us at 100 MHz, and chain 15
+holds the 151 ring-domain flops.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind a wrapper, with ``SE`` tied
 to ``scan_en``, so gated registers shift too. There is one gate for the data
@@ -819,7 +819,9 @@ flops of each range-cache entry (the valid bit stays on the free clock), one for
 the wide data registers of each walker, and one for each large configuration
 register (``TABLE_BASE`` and each ``WINDOW``). The clock tree is built below
 each gate, because one ICGx1 driving the 53 data flops of an entry (about 25 fF)
-would give a clock slew far above the 60 ps limit.
+would give a clock slew far above the 60 ps limit. A gate whose registers lie
+far apart after placement is cloned by the flow (section 14), and its clones
+share its clock, enable and test enable.
 
 13 Floorplan
 ============
@@ -827,12 +829,22 @@ would give a clock slew far above the 60 ps limit.
 13.1 Outline
 ------------
 
-The die is a 3:2 rectangle at 50% utilization. Standard cells need about
-6,900 um2 (46,000 cells at about 0.15 um2 each) and the SRAMs 2,660 um2, so the
-core needs about 19,100 um2, which gives about 170 x 113 um. These figures
-follow the estimates of section 16. The first synthesis counted more cells than
-estimated, and the outline is derived again at RTL freeze from the measured
-area.
+The die is a 3:2 rectangle at 50% utilization, derived from the synthesized
+area of the frozen RTL (section 16) and fixed with it. The floorplan script
+counts each flop at the size of its scan twin, so the cells need 8,955.4 um2
+and the nine SRAMs 2,660.0 um2, which asks for a core of 23,231 um2. At 3:2
+this is 124.45 um tall, which is rounded to 461 rows of 0.27 um (124.47 um).
+The die adds four rows on every side and is 126.63 um tall, and its width of
+189.972 um is 1.5 times that, rounded to the 0.054 um site.
+
+==========================  ====================  =======================
+Figure                      Die                   Core
+==========================  ====================  =======================
+Size (um)                   189.972 x 126.630     187.812 x 124.470
+Area (um2)                  24,056                23,377
+Aspect ratio                1.5002                1.5089
+Cells and SRAMs over core   n/a                   49.7% (tap cells 0.4%)
+==========================  ====================  =======================
 
 13.2 Placement
 --------------
@@ -863,9 +875,12 @@ Ring node, crossing        south-east, next to the ring pins
 =========================  ======================================================
 
 A channel of about 6 um is left in front of each SRAM pin edge for the hold
-buffers of its inputs. Its first micrometre is kept free of cells, so that the
-router can reach every pin of the densest edge (the pending buffer's 208 pins
-at 0.144 um). The four walk-cache SRAMs (50.2 um of macro width) and
+buffers of its inputs, and its first micrometre is kept free of cells. The
+SRAM pins are 24 nm squares on M4, and each SRAM is shifted by less than one M5
+pitch (0.048 um) so that its pins lie midway between two M5 tracks. Each pin
+is then reached along its own M4 track. With an M5 track across the pins,
+the router reached every pin of the densest edge (the pending buffer's 208
+pins at 0.144 um) by a via onto that one track, and left some with no path. The four walk-cache SRAMs (50.2 um of macro width) and
 the pending buffer (8.4 um), each with its channel, take about 89 um of the band
 from the west edge. The miss-path logic (about 15,000 cells, 2,250 um2) fills
 the remaining 81 um of the band, which puts the band at about 57% utilization
@@ -874,8 +889,11 @@ and the bank strips at about 45%.
 The response datapath and queue (about 6,000 cells, 900 um2 at 50%
 utilization over the 65 um of the strips) need about 28 um of width, so the
 payload SRAM column stands about 28 um from the east edge, with its 6 um channel
-on its west side. The figures of this section follow the cell estimates of
-section 16 and are derived again with the outline at RTL freeze.
+on its west side. The figures of this paragraph and the one above follow the
+cell estimates of section 16. The floorplan script derives the band and the
+column from the synthesized area instead: for the frozen RTL the north band is
+58.32 um tall for 4,336 um2 of miss-path cells, each bank strip 16.54 um and
+the response datapath 18.10 um wide.
 
 13.3 Pins
 ---------
@@ -908,6 +926,29 @@ at the middle of the south edge, so the farthest sink, in the north-west corner,
 is about 85 + 113 = 198 um away along the routes. ``ring_clk`` enters beside the
 ring node and drives only the ring domain. The tree is built below each clock
 gate.
+
+The tree of ``clk`` is built in four steps:
+
+1. Before the tree is built, each clock gate whose registers span more than
+   80 um (width plus height of their bounding box) is cloned. Its registers
+   are split among the clones by location (k-means), so that each clone drives
+   one compact group. A walker's gate clocks 235 registers over about
+   140 x 60 um and gets two clones. The SRAM clock pins are taken off the net.
+2. The tree builder builds the tree from BUFx12 (LVT) with leaf clusters of up
+   to 30 registers within 60 um, with clock wires estimated at M5's values.
+3. The builder pads branches with delay buffers to balance the gates' subtrees
+   against the ungated tree, from its own estimate of their delay. The flow
+   removes such a buffer from the path to the latest register while the
+   latest arrival falls and the skew stays within 80 ps or does not grow.
+4. Each SRAM gets its own BUFx24, hung on the ungated tree's leaf net nearest
+   its clock pins or on the net above that leaf, either beside the net's
+   driver or in the channel in front of the pins, whichever the timer finds
+   nearest the median register arrival. Step 3 is then repeated with the SRAM
+   pins included.
+
+Insertion delay and skew are measured by the project's own script at the slow
+corner, from the clock edge at the port through the SDC's BUFx2 driver to every
+register and SRAM clock pin, with the SDC's 5% late derate.
 
 15 Power grid
 =============
@@ -1036,6 +1077,30 @@ still above 50,000. Every value in the accepted range therefore lies above
 until the next synthesis. The outline, the floorplan figures of section 13 and
 the chain lengths are derived again at RTL freeze from the measured area. SLVT
 cells must stay at or below 32% of all cells.
+
+16.1 RTL freeze
+---------------
+
+The RTL is frozen at the content of commit c3d0697. The files under ``rtl/`` have
+not changed since that commit. The frozen RTL gives the counts below
+(synthesis and floorplan of the full pass recorded in the runs table).
+
+==========================  ================
+Count                       ``ENTRIES`` = 16
+==========================  ================
+Cells after synthesis       63,290
+Flops after synthesis       10,243
+Flops after the floorplan   10,239
+Cell area, scan flops       8,955.4 um2
+SRAM area                   2,660.0 um2
+Line coverage               99.2%
+Branch coverage             97.7%
+==========================  ================
+
+The floorplan step's dead-logic removal takes out four flops whose outputs
+nothing reads, and the remaining 10,239 are scanned. The outline of section
+13.1 and the chain lengths of section 12 follow from these counts. A later change to the RTL needs a reason from a report, a review
+or a failing test, and is recorded with that reason.
 
 17 Model checking
 =================

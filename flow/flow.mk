@@ -207,8 +207,11 @@ check-floorplan-fault: $(FLOW_STAMPS)/global_place.done
 # Picture
 # ============================================================================
 
+# The committed picture (runs/layout.png) is this one, cut to 16 colours by
+# pngquant to keep it small
 flow-picture: $(FLOW_STAMPS)/final.done
 	PICTURE_ODB=$(FINAL_ODB) PICTURE_PNG=$(FLOW_WORK)/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/scripts/picture.tcl
+	pngquant 16 --speed 1 --force --output runs/layout.png $(FLOW_WORK)/layout.png
 
 include flow/handoff.mk

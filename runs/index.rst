@@ -15,14 +15,18 @@ Run   Record                      Stage         Commit     WNS      TNS     Hold
 1     `first_synthesis`_          synthesis     85513c4    n/a      n/a     n/a       n/a    n/a     11,927 (incl. SRAMs)
 2     `trial_placement`_          placement     8128ff7    +2.5     0       -10.2     0      n/a     8,885
 3     `clock_tree_and_route`_     global route  8128ff7    -15.9    -969.3  +15.0     0      failed  not recorded
+4     `pin_access`_               global route  5375624    -28.5    -2859.2 +15.0     0      failed  9,851
 ====  ==========================  ============  =========  =======  ======  ========  =====  ======  ==========================
 
 Slack at placement is with ideal clocks and placement parasitics, and the hold
 figure there is before hold repair. Run 3's figures are after global routing,
 with global-route parasitics; its detailed routing failed, so it has no DRC
 count. Run 3 used the flow of commit 8ca1c8f on the RTL of commit 8128ff7. Overflow is
-that of global routing run on the placed database.
+that of global routing run on the placed database. Run 4 used the flow of
+commit 5375624 on the RTL of commit c3d0697, and its slack figures include
+the ``scan_en`` paths that neither sign-off mode times.
 
 .. _first_synthesis: first_synthesis.rst
 .. _trial_placement: trial_placement.rst
 .. _clock_tree_and_route: clock_tree_and_route.rst
+.. _pin_access: pin_access.rst

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # picture.tcl
-# Layout picture of a placed database
+# Layout picture of a placed or routed database
 # ----------------------------------------------------------------------------
 
 read_db $::env(PICTURE_ODB)
