@@ -25,34 +25,47 @@ proc sram_instances {master_name} {
 # its pins, which are all on its west edge in R0 and on its east edge in MY.
 # Returns the x of its east side.
 #
-# The pins are 24 nm squares on M4. Where an M5 track crosses them, the
-# router reaches each pin by a via onto that one track, which at the register
-# file's 0.144 um pitch left some pins with no path (DRT-0255). The SRAM is
-# shifted by less than one M5 pitch so that its pins lie midway between two
-# tracks, and each pin is reached along its own M4 track.
+# The pins are 24 nm squares on M4, every one a whole number of M4 pitches
+# from the first. Where an M5 track crosses them, the router reaches each pin
+# by a via onto that one track, which at the register file's 0.144 um pitch
+# left some pins with no path (DRT-0255). Where no M4 track runs through
+# their centres, each wire enters its pin off its track, against the macro's
+# obstruction: after six routing iterations run 5 still had 2,883
+# violations, every one within 2 um of an SRAM pin edge, and none at bank 2's
+# payload SRAM, the only one whose pins lay on M4 tracks. The SRAM is moved
+# by less than one pitch each way: east until its pins lie midway between
+# two M5 tracks, and south until an M4 track runs through every pin.
 proc place_sram {inst x y orientation channel} {
   set block  [ord::get_db_block]
   set master [$inst getMaster]
   set dbu    [$block getDbUnitsPerMicron]
-  set grid   [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
-  lassign [$grid getGridPatternX 0] track_origin - track_step
+  set tech   [ord::get_db_tech]
+  lassign [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] column_origin - column_step
+  lassign [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] row_origin - row_step
 
-  set pin_width 0
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] eq "SIGNAL"} {
-      set pin_width [[$mterm getBBox] dx]
+      set pin [$mterm getBBox]
       break
     }
   }
+  set pin_width  [$pin dx]
+  set pin_centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+
   set x_dbu [expr {round($x * $dbu)}]
   if {$orientation eq "R0"} {
     set pin_left $x_dbu
   } else {
     set pin_left [expr {$x_dbu + [$master getWidth] - $pin_width}]
   }
-  set wanted [expr {($track_step - $pin_width) / 2}]
-  set shift  [expr {($wanted - ($pin_left - $track_origin)) % $track_step}]
-  set x      [expr {($x_dbu + $shift) / double($dbu)}]
+  set wanted [expr {($column_step - $pin_width) / 2}]
+  set x_dbu  [expr {$x_dbu + ($wanted - ($pin_left - $column_origin)) % $column_step}]
+  set x      [expr {$x_dbu / double($dbu)}]
+
+  # Mirroring about the y axis keeps the pins' heights
+  set y_dbu [expr {round($y * $dbu)}]
+  set y_dbu [expr {$y_dbu - ($y_dbu + $pin_centre - $row_origin) % $row_step}]
+  set y     [expr {$y_dbu / double($dbu)}]
 
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
