@@ -876,11 +876,15 @@ Ring node, crossing        south-east, next to the ring pins
 
 A channel of about 6 um is left in front of each SRAM pin edge for the hold
 buffers of its inputs, and its first micrometre is kept free of cells. The
-SRAM pins are 24 nm squares on M4, and each SRAM is shifted by less than one M5
-pitch (0.048 um) so that its pins lie midway between two M5 tracks. Each pin
-is then reached along its own M4 track. With an M5 track across the pins,
-the router reached every pin of the densest edge (the pending buffer's 208
-pins at 0.144 um) by a via onto that one track, and left some with no path. The four walk-cache SRAMs (50.2 um of macro width) and
+SRAM pins are 24 nm squares on M4, each a whole number of M4 pitches from the
+first. Each SRAM is moved east by less than one M5 pitch (0.048 um), so that
+its pins lie midway between two M5 tracks, and south by less than one M4
+pitch (0.048 um), so that an M4 track runs through the centre of every pin.
+Each pin is then reached along its own M4 track. With an M5 track across the
+pins, the router reached every pin of the densest edge (the pending buffer's
+208 pins at 0.144 um) by a via onto that one track and left some with no
+path, and pins off the M4 tracks gave persistent spacing and short
+violations where the wires met the macro's obstruction. The four walk-cache SRAMs (50.2 um of macro width) and
 the pending buffer (8.4 um), each with its channel, take about 89 um of the band
 from the west edge. The miss-path logic (about 15,000 cells, 2,250 um2) fills
 the remaining 81 um of the band, which puts the band at about 57% utilization

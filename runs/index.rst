@@ -9,14 +9,15 @@ Each run that decided something is listed below, with its record. Slack is at
 the slow corner (SS, 0.63 V, 100 C) for setup and at the fast corner for hold,
 in ps. Area is the standard-cell area in um2.
 
-====  ==========================  ============  =========  =======  ======  ========  =====  ======  ==========================
-Run   Record                      Stage         Commit     WNS      TNS     Hold      Ovfl   DRC     Area
-====  ==========================  ============  =========  =======  ======  ========  =====  ======  ==========================
-1     `first_synthesis`_          synthesis     85513c4    n/a      n/a     n/a       n/a    n/a     11,927 (incl. SRAMs)
-2     `trial_placement`_          placement     8128ff7    +2.5     0       -10.2     0      n/a     8,885
-3     `clock_tree_and_route`_     global route  8128ff7    -15.9    -969.3  +15.0     0      failed  not recorded
-4     `pin_access`_               global route  5375624    -28.5    -2859.2 +15.0     0      failed  9,851
-====  ==========================  ============  =========  =======  ======  ========  =====  ======  ==========================
+====  ==========================  ============  =========  =======  ========  ========  =====  =======  ==========================
+Run   Record                      Stage         Commit     WNS      TNS       Hold      Ovfl   DRC      Area
+====  ==========================  ============  =========  =======  ========  ========  =====  =======  ==========================
+1     `first_synthesis`_          synthesis     85513c4    n/a      n/a       n/a       n/a    n/a      11,927 (incl. SRAMs)
+2     `trial_placement`_          placement     8128ff7    +2.5     0         -10.2     0      n/a      8,885
+3     `clock_tree_and_route`_     global route  8128ff7    -15.9    -969.3    +15.0     0      failed   not recorded
+4     `pin_access`_               global route  5375624    -28.5    -2859.2   +15.0     0      failed   9,851
+5     `full_pass`_                global route  21de203    -1.1     -2.7      +13.5     0      2,818    9,679
+====  ==========================  ============  =========  =======  ========  ========  =====  =======  ==========================
 
 Slack at placement is with ideal clocks and placement parasitics, and the hold
 figure there is before hold repair. Run 3's figures are after global routing,
@@ -24,9 +25,12 @@ with global-route parasitics; its detailed routing failed, so it has no DRC
 count. Run 3 used the flow of commit 8ca1c8f on the RTL of commit 8128ff7. Overflow is
 that of global routing run on the placed database. Run 4 used the flow of
 commit 5375624 on the RTL of commit c3d0697, and its slack figures include
-the ``scan_en`` paths that neither sign-off mode times.
+the ``scan_en`` paths that neither sign-off mode times. Run 5 used the flow of
+commit 21de203 on the frozen RTL, and its DRC figure is the detailed router's
+count after its seventh iteration, when the run was stopped.
 
 .. _first_synthesis: first_synthesis.rst
 .. _trial_placement: trial_placement.rst
 .. _clock_tree_and_route: clock_tree_and_route.rst
 .. _pin_access: pin_access.rst
+.. _full_pass: full_pass.rst
