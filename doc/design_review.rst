@@ -161,9 +161,11 @@ passed.
      - ``ENTRIES`` is set from the first synthesis. Outline and chain
        lengths are derived again from the synthesized count at RTL freeze.
      - First synthesis count at ``ENTRIES`` = 24 (commit 85513c4), which
-       sets ``ENTRIES`` to 16 (Kyneton-RTW specification, section 16).
-       Floorplan and scan check in CI.
-     - partly covered, the outline follows at RTL freeze
+       sets ``ENTRIES`` to 16 (Kyneton-RTW specification, section 16). The
+       outline and the chain lengths (672 or 673 flops) follow from the
+       frozen RTL's measured area (sections 13.1 and 16.1). Floorplan and
+       scan check in CI.
+     - closed
    * - 14
      - R6 as first drawn put the SEC-DED decode and a 24-bit addition in
        series, about 1,060 ps at RVT before wiring.

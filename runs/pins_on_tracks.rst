@@ -36,9 +36,13 @@ and the choice weighs only the SRAM's own arrival. The own check on
     insertion          361.1 ps, limit 350
     skew               65.2 ps, limit 80
 
-and 203.5 ps of insertion and 38.6 ps of skew at the fast corner. Choosing
-each SRAM's hang point by the latest arrival over all clock pins, rather than
-by the SRAM's own, is the next change to the tree. Timing repair gave setup
+and 203.5 ps of insertion and 38.6 ps of skew at the fast corner. A choice of
+each SRAM's hang point by the latest arrival over all clock pins, one SRAM at
+a time, was tried on this run's placement (tree only, no repair). It was
+worse: from a leaf net every SRAM arrived late (the pending buffer's at
+391.1 ps), and from the net above a leaf it slowed that net's registers. It
+was not kept. A weaker buffer on the net above the leaf, whose input loads
+that net less, has not been tried. Timing repair gave setup
 WNS -0.1 ps and hold +13.2 ps and inserted 4,853 hold buffers, again mostly on
 scan-in pins (2,163 in the banks, 862 in the walkers, 639 in the scheduler).
 
