@@ -62,6 +62,14 @@ with the SRAMs.
 4 Detailed routing
 ==================
 
-Detailed routing was running when these figures were taken. Its first
-iteration stood at 5,616 violations at half way, against 6,517 for run 5 at
-the same point.
+Detailed routing was running when these figures were taken. The violation
+counts after each iteration so far, beside run 5's, were:
+
+=========  ======  ======
+Iteration  Run 5   Run 6
+=========  ======  ======
+1          31,030  26,811
+2          7,864   4,171
+=========  ======  ======
+
+Each iteration took about 20 to 25 minutes, as in run 5.
