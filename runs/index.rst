@@ -17,7 +17,7 @@ Run   Record                      Stage         Commit     WNS      TNS       Ho
 3     `clock_tree_and_route`_     global route  8128ff7    -15.9    -969.3    +15.0     0      failed   not recorded
 4     `pin_access`_               global route  5375624    -28.5    -2859.2   +15.0     0      failed   9,851
 5     `full_pass`_                global route  21de203    -1.1     -2.7      +13.5     0      2,818    9,679
-6     `pins_on_tracks`_           global route  cd908a4    +0.4     0         +15.0     0      4,171    9,672
+6     `pins_on_tracks`_           global route  cd908a4    +0.4     0         +15.0     0      3,004    9,672
 ====  ==========================  ============  =========  =======  ========  ========  =====  =======  ==========================
 
 Slack at placement is with ideal clocks and placement parasitics, and the hold
@@ -29,7 +29,7 @@ commit 5375624 on the RTL of commit c3d0697, and its slack figures include
 the ``scan_en`` paths that neither sign-off mode times. Run 5 used the flow of
 commit 21de203 on the frozen RTL, and its DRC figure is the detailed router's
 count after its seventh iteration, when the run was stopped. Run 6 used the
-flow of commit cd908a4, and its DRC figure is the count after the second
+flow of commit cd908a4, and its DRC figure is the count after the third
 iteration of a detailed route that was still running.
 
 .. _first_synthesis: first_synthesis.rst

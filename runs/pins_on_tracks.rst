@@ -70,6 +70,9 @@ Iteration  Run 5   Run 6
 =========  ======  ======
 1          31,030  26,811
 2          7,864   4,171
+3          6,695   3,004
 =========  ======  ======
 
-Each iteration took about 20 to 25 minutes, as in run 5.
+Each iteration took about 20 to 25 minutes, as in run 5. The run was still in
+its fourth iteration when the session ended, so its last sections (final
+stage, GDS, sign-off) are still to be written.
