@@ -121,6 +121,15 @@ export HOLD_SLACK_MARGIN      = 15
 export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/route_report.tcl
 
 # ============================================================================
+# Detailed routing
+# ============================================================================
+
+# Each iteration takes about 20 minutes at this size. The nets still in
+# violation after the last one are rerouted by the repair stage.
+export DETAILED_ROUTE_END_ITERATION = 10
+export PRE_FILLCELL_TCL             = $(HOOK_DIR)/route_repair.tcl
+
+# ============================================================================
 # Final
 # ============================================================================
 

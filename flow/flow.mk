@@ -9,6 +9,7 @@ FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/kyneton_rtw/$(FLOW_VARIANT)
 FLOW_LOGS     := $(FLOW_WORK)/logs/asap7/kyneton_rtw/$(FLOW_VARIANT)
 FLOW_STAMPS   := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 FLOW_CORES    := 8
+ROUTE_CORES   := 12
 
 CI_PLACED_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
 PLACED_ODB    := $(FLOW_RESULTS)/3_place.odb
@@ -29,7 +30,7 @@ ORFS = env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) --no-print-directory \
          NUM_CORES=$(FLOW_CORES) \
          DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan global-place place cts global-route route final ci-flow check-floorplan check-floorplan-fault flow-picture
+.PHONY: synth floorplan global-place place cts global-route route route-repair final ci-flow check-floorplan check-floorplan-fault flow-picture
 
 # ============================================================================
 # Stage inputs
@@ -46,8 +47,9 @@ PLACE_INPUTS        = $(FLOW_STAMPS)/global_place.sum flow/scripts/place_repair.
 CTS_INPUTS          = $(FLOW_STAMPS)/place.sum flow/config.mk:Clock_tree constraints/func.sdc \
                       flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl
 GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts.sum flow/config.mk:Routing flow/scripts/route_report.tcl
-ROUTE_INPUTS        = $(FLOW_STAMPS)/global_route.sum flow/config.mk:Routing
-FINAL_INPUTS        = $(FLOW_STAMPS)/route.sum flow/config.mk:Final
+ROUTE_INPUTS        = $(FLOW_STAMPS)/global_route.sum flow/config.mk:Routing flow/config.mk:Detailed_routing
+REPAIR_INPUTS       = $(FLOW_STAMPS)/route.sum flow/scripts/route_repair.tcl
+FINAL_INPUTS        = $(FLOW_STAMPS)/repair.sum flow/config.mk:Final
 
 # The settings from the clock tree on are left out of the synthesis checksum
 # (flow/config.mk), and each later stage counts its own section of them
@@ -83,7 +85,9 @@ $(FLOW_STAMPS)/global_route.sum: $(FLOW_STAMPS)/cts.sum FORCE
 	$(call checksum,$(GLOBAL_ROUTE_INPUTS))
 $(FLOW_STAMPS)/route.sum: $(FLOW_STAMPS)/global_route.sum FORCE
 	$(call checksum,$(ROUTE_INPUTS))
-$(FLOW_STAMPS)/final.sum: $(FLOW_STAMPS)/route.sum FORCE
+$(FLOW_STAMPS)/repair.sum: $(FLOW_STAMPS)/route.sum FORCE
+	$(call checksum,$(REPAIR_INPUTS))
+$(FLOW_STAMPS)/final.sum: $(FLOW_STAMPS)/repair.sum FORCE
 	$(call checksum,$(FINAL_INPUTS))
 
 .PHONY: FORCE
@@ -102,7 +106,7 @@ $(FLOW_RESULTS)/%.gds: ;
 # that a change to a later stage is judged without running the earlier ones
 # again. Stamps and results are kept apart for each variant.
 STAGE_FILES = synth:1_ floorplan:2_ global_place:3_1_,3_2_,3_3_ place:3_4_,3_5_,3_place \
-              cts:4_ global_route:5_1_ route:5_2_,5_3_,5_route final:6_
+              cts:4_ global_route:5_1_ route:5_2_ repair:5_3_,5_route final:6_
 
 .PHONY: variant
 variant:
@@ -148,11 +152,19 @@ $(FLOW_STAMPS)/global_route.done: $(FLOW_STAMPS)/global_route.sum $(FLOW_STAMPS)
 	$(ORFS) do-5_1_grt
 	@touch $@
 
-$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.sum $(FLOW_STAMPS)/global_route.done $(FLOW_RESULTS)/5_route.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# Detailed routing runs alone on the machine, on more threads than the other
+# stages. It stops after a fixed number of iterations, and the repair stage
+# reroutes the nets that are still in violation (route_repair.tcl) before
+# the fill cells go in.
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.sum $(FLOW_STAMPS)/global_route.done $(FLOW_RESULTS)/5_2_route.odb
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
 	@touch $@
 
-$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.sum $(FLOW_STAMPS)/route.done $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
+$(FLOW_STAMPS)/repair.done: $(FLOW_STAMPS)/repair.sum $(FLOW_STAMPS)/route.done $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_3_fillcell do-5_route do-5_route.sdc
+	@touch $@
+
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.sum $(FLOW_STAMPS)/repair.done $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
 	$(ORFS) do-finish do-gds
 	@touch $@
 
@@ -163,6 +175,7 @@ place:        $(FLOW_STAMPS)/place.done
 cts:          $(FLOW_STAMPS)/cts.done
 global-route: $(FLOW_STAMPS)/global_route.done
 route:        $(FLOW_STAMPS)/route.done
+route-repair: $(FLOW_STAMPS)/repair.done
 final:        $(FLOW_STAMPS)/final.done
 
 # ============================================================================
