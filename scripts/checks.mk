@@ -11,12 +11,13 @@ CHECK_MAKE      := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CLOCK_TREE_ODB  ?= $(CHECK_RESULTS)/4_cts.odb $(CHECK_RESULTS)/6_final.odb
 CLOCK_FAULT_ODB ?= $(CHECK_RESULTS)/4_cts.odb
 SLVT_ODB        ?= $(CHECK_RESULTS)/6_final.odb
+FINAL_CHECK_ODB ?= $(CHECK_RESULTS)/6_final.odb
 
 FOURSTATE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FOURSTATE_MORE  := $(sort $(wildcard models/*.v)) tb/cells/ICGx1_ASAP7_75t_R.v tests/fourstate/fourstate_tb.sv
 FOURSTATE_FLAGS := -g2012 -s fourstate_tb
 
-OWN_CHECKS      := check-clock-tree check-slvt fourstate \
+OWN_CHECKS      := check-floorplan-final check-clock-tree check-slvt fourstate \
                    check-clock-tree-fault check-slvt-fault fourstate-fault
 
 .PHONY: own-checks $(OWN_CHECKS)
@@ -29,6 +30,20 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASS"
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# The floorplan and scan targets again on the routed database, where the
+# layer check also reads the wires. CI runs the same script on the placed
+# database, with its deliberate fault (flow.mk).
+check-floorplan-final:
+	@mkdir -p $(CHECK_DIR)/floorplan
+	@PLACED_ODB=$(FINAL_CHECK_ODB) $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan/final.log 2>&1; \
+	status=$$?; \
+	grep -E '^(ok|FAIL) ' $(CHECK_DIR)/floorplan/final.log; \
+	grep -q '^FLOORPLAN CHECK PASSED' $(CHECK_DIR)/floorplan/final.log && test $$status -eq 0
 
 # ============================================================================
 # Clock tree
