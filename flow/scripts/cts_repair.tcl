@@ -18,6 +18,30 @@ source $::env(FUNC_SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
+# ============================================================================
+# Root buffers
+# ============================================================================
+
+# The tree builder places its root buffers at the middle of their sinks, 50
+# to 65 um north of the clock port. The port's driver (BUFx2, from the SDC)
+# then drove that wire with a 110 ps slew and reached the roots' outputs after
+# about 100 ps. The roots are moved to the core edge beside the port, so that
+# they drive the long wire instead. Detailed placement at the end of this
+# script legalizes them.
+set block       [ord::get_db_block]
+set clock_port  [$block findBTerm clk]
+set port_box    [[lindex [$clock_port getBPins] 0] getBBox]
+set root_x      [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set root_y      [[$block getCoreArea] yMin]
+
+foreach iterm [[$clock_port getNet] getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set root [$iterm getInst]
+  $root setLocation $root_x $root_y
+  set root_x [expr {$root_x + [[$root getMaster] getWidth]}]
+  utl::info FLW 917 "Moved [$root getName] beside the clock port."
+}
+
 estimate_parasitics -placement
 
 # ============================================================================
@@ -31,7 +55,6 @@ estimate_parasitics -placement
 # round removes the delay buffer nearest the root on the path to the latest
 # register. The removal stands if the latest arrival falls and the skew
 # stays within its limit or does not grow.
-set block      [ord::get_db_block]
 set skew_limit 80.0
 
 # Register clock pins, and the SRAM clock pins once they are joined again
