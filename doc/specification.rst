@@ -931,7 +931,7 @@ is about 85 + 113 = 198 um away along the routes. ``ring_clk`` enters beside the
 ring node and drives only the ring domain. The tree is built below each clock
 gate.
 
-The tree of ``clk`` is built in four steps:
+The tree of ``clk`` is built in five steps:
 
 1. Before the tree is built, each clock gate whose registers span more than
    80 um (width plus height of their bounding box) is cloned. Its registers
@@ -940,14 +940,18 @@ The tree of ``clk`` is built in four steps:
    140 x 60 um and gets two clones. The SRAM clock pins are taken off the net.
 2. The tree builder builds the tree from BUFx12 (LVT) with leaf clusters of up
    to 30 registers within 60 um, with clock wires estimated at M5's values.
-3. The builder pads branches with delay buffers to balance the gates' subtrees
+3. The buffers that the clock port drives are moved to the core edge beside
+   the port. The builder places them at the middle of their sinks, about
+   50 um north, and the port's driver then takes about 100 ps to their
+   outputs.
+4. The builder pads branches with delay buffers to balance the gates' subtrees
    against the ungated tree, from its own estimate of their delay. The flow
    removes such a buffer from the path to the latest register while the
    latest arrival falls and the skew stays within 80 ps or does not grow.
-4. Each SRAM gets its own BUFx24, hung on the ungated tree's leaf net nearest
+5. Each SRAM gets its own BUFx24, hung on the ungated tree's leaf net nearest
    its clock pins or on the net above that leaf, either beside the net's
    driver or in the channel in front of the pins, whichever the timer finds
-   nearest the median register arrival. Step 3 is then repeated with the SRAM
+   nearest the median register arrival. Step 4 is then repeated with the SRAM
    pins included.
 
 Insertion delay and skew are measured by the project's own script at the slow

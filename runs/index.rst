@@ -18,6 +18,7 @@ Run   Record                      Stage         Commit     WNS      TNS       Ho
 4     `pin_access`_               global route  5375624    -28.5    -2859.2   +15.0     0      failed   9,851
 5     `full_pass`_                global route  21de203    -1.1     -2.7      +13.5     0      2,818    9,679
 6     `pins_on_tracks`_           global route  cd908a4    +0.4     0         +15.0     0      3,004    9,672
+7     `clock_root`_               global route  1f78b02    +0.4     0         +15.0     0      n/a      9,672
 ====  ==========================  ============  =========  =======  ========  ========  =====  =======  ==========================
 
 Slack at placement is with ideal clocks and placement parasitics, and the hold
@@ -30,7 +31,9 @@ the ``scan_en`` paths that neither sign-off mode times. Run 5 used the flow of
 commit 21de203 on the frozen RTL, and its DRC figure is the detailed router's
 count after its seventh iteration, when the run was stopped. Run 6 used the
 flow of commit cd908a4, and its DRC figure is the count after the third
-iteration of a detailed route that was still running.
+iteration of a detailed route that was still running. Run 7 repeated run 6
+through global routing with the same figures, and its detailed routing was
+stopped during pin access once its clock tree had been read.
 
 .. _first_synthesis: first_synthesis.rst
 .. _trial_placement: trial_placement.rst
@@ -38,3 +41,4 @@ iteration of a detailed route that was still running.
 .. _pin_access: pin_access.rst
 .. _full_pass: full_pass.rst
 .. _pins_on_tracks: pins_on_tracks.rst
+.. _clock_root: clock_root.rst

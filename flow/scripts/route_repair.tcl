@@ -3,16 +3,19 @@
 # Rerouting of the nets left in violation
 # ----------------------------------------------------------------------------
 
-# Detailed routing stops after a fixed number of iterations. Here the design
-# rule checker is run on the routed database, the wires of every net that a
-# violation names are removed, and the router is run again on those nets
-# alone, within their global-route guides. Other nets keep their wires unless
-# the router rips them up inside a window it repairs.
+# Detailed routing stops after a fixed number of iterations. The wires of
+# every signal net that its last report names are removed here, and the
+# router is run again on those nets alone, within their global-route guides.
+# Other nets keep their wires unless the router rips them up inside a window
+# that it repairs. The router's own report is read, since a separate run of
+# the rule checker needed over 48 GB at twelve threads.
 
 set reports     $::env(REPORTS_DIR)
 set max_rounds  3
 
-set route_args [list -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+# The router's own limit, not the routing stage's: with one iteration a
+# round on a small block left more violations than it found
+set route_args [list -verbose 1 -droute_end_iter 64]
 if { [env_var_exists_and_non_empty OR_SEED] } {
   lappend route_args -or_seed $::env(OR_SEED)
 }
@@ -55,14 +58,14 @@ proc read_violations { report } {
 
 # Diodes from antenna repair are routed in the same pass as the nets that
 # violate spacing or width
+set report $reports/5_route_drc.rpt
 for { set round 1 } { $round <= $max_rounds } { incr round } {
   set diodes 0
   if { [check_antennas -report_file $reports/5_3_route_repair_antennas.log-$round] } {
     set diodes [repair_antennas]
   }
 
-  drt::check_drc -output_file $reports/5_3_route_repair_drc.rpt-$round
-  lassign [read_violations $reports/5_3_route_repair_drc.rpt-$round] count nets
+  lassign [read_violations $report] count nets
   utl::info FLW 930 "Route repair round $round: $count violations on [llength $nets] signal nets, diodes inserted: $diodes."
   if { [llength $nets] == 0 && !$diodes } {
     break
@@ -74,10 +77,10 @@ for { set round 1 } { $round <= $max_rounds } { incr round } {
       odb::dbWire_destroy $wire
     }
   }
-  detailed_route {*}$route_args
+  set report $reports/5_3_route_repair_drc.rpt-$round
+  detailed_route {*}$route_args -output_drc $report
 }
 
-drt::check_drc -output_file $reports/5_3_route_repair_drc.rpt
-lassign [read_violations $reports/5_3_route_repair_drc.rpt] count nets
+lassign [read_violations $report] count nets
 check_antennas -report_file $reports/5_3_route_repair_antennas.log
 utl::info FLW 931 "Route repair: $count violations left."
