@@ -118,6 +118,7 @@ export HOLD_SLACK_MARGIN      = 15
 # Routing
 # ============================================================================
 
+export PRE_GLOBAL_ROUTE_TCL  = $(HOOK_DIR)/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/route_report.tcl
 
 # ============================================================================

@@ -46,7 +46,8 @@ GLOBAL_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sum flow/scripts/scan_stitch.tcl
 PLACE_INPUTS        = $(FLOW_STAMPS)/global_place.sum flow/scripts/place_repair.tcl
 CTS_INPUTS          = $(FLOW_STAMPS)/place.sum flow/config.mk:Clock_tree constraints/func.sdc \
                       flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl
-GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts.sum flow/config.mk:Routing flow/scripts/route_report.tcl
+GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts.sum flow/config.mk:Routing flow/scripts/route_prepare.tcl \
+                      flow/scripts/route_report.tcl
 ROUTE_INPUTS        = $(FLOW_STAMPS)/global_route.sum flow/config.mk:Routing flow/config.mk:Detailed_routing
 REPAIR_INPUTS       = $(FLOW_STAMPS)/route.sum flow/scripts/route_repair.tcl
 FINAL_INPUTS        = $(FLOW_STAMPS)/repair.sum flow/config.mk:Final

@@ -62,6 +62,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # M5-M6 vias, and its M7 pitch misses one rail over a 6 um wide SRAM. The
 # grid has no halo, since with 2 um the rows between the stacked payload
 # SRAMs were left without straps (PDN-0179).
+#
+# Sign-off read 13.6 mV (2.16%) at the payload SRAMs' VDD pins in run 8,
+# about 6 mV of it between the M7 straps and the pins, with M5 at a 2.16 um
+# pitch and M6 and M7 0.544 um wide at 2.7 and 5.4 um. With only the SRAMs
+# drawing current and the grid fed at its pins, the drop to the worst SRAM
+# fell from 3.9 to 1.8 mV with the straps below.
 set sram_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -72,9 +78,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 define_pdn_grid -name sram -macro -cells [lsort -unique $sram_masters] -voltage_domains CORE \
   -halo {0 0 0 0}
 
-add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 0.300
-add_pdn_stripe -grid sram -layer M6 -width 0.544 -spacing 0.806 -pitch 2.7  -offset 0.300
-add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 1.08 -offset 0.300
+add_pdn_stripe -grid sram -layer M6 -width 0.800 -spacing 0.550 -pitch 2.7  -offset 0.300
+add_pdn_stripe -grid sram -layer M7 -width 0.800 -spacing 0.550 -pitch 2.7  -offset 0.300
 
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
