@@ -153,7 +153,8 @@ passed.
        finer straps over the SRAMs. The drop is estimated in the specification.
      - Drop estimate in the specification (1.5%). Sign-off drop check in the
        first full run.
-     - open, awaits the first sign-off run
+     - open: sign-off of run 8 read 2.16% on VDD and 1.61% on VSS, the worst
+       at the payload SRAMs' pins; run 9 widens the grid over the SRAMs
    * - 13
      - The sizing rule picks ``ENTRIES`` = 28 (49,600 cells). The outline then
        gives 52.6% utilization, and the chains exceed 700 flops.
@@ -180,9 +181,8 @@ passed.
      - low
      - The clock tree is built below each gate.
      - Clock slew in the sign-off clock check after the first clock tree.
-     - open: each gate has its own tree (run 3) and no clock pin exceeded
-       60 ps in the flow's placement estimate, but the sign-off clock check
-       has not run
+     - passed: the sign-off clock check, with clock-pin slew at the typical
+       corner, passed on run 8's routed block
 
 2 Second review
 ===============

@@ -19,6 +19,7 @@ Run   Record                      Stage         Commit     WNS      TNS       Ho
 5     `full_pass`_                global route  21de203    -1.1     -2.7      +13.5     0      2,818    9,679
 6     `pins_on_tracks`_           global route  cd908a4    +0.4     0         +15.0     0      3,004    9,672
 7     `clock_root`_               global route  1f78b02    +0.4     0         +15.0     0      n/a      9,672
+8     `first_gds`_                GDS           4f7171f    -32.9    -738.7    +7.1      0      0        9,682
 ====  ==========================  ============  =========  =======  ========  ========  =====  =======  ==========================
 
 Slack at placement is with ideal clocks and placement parasitics, and the hold
@@ -33,7 +34,10 @@ count after its seventh iteration, when the run was stopped. Run 6 used the
 flow of commit cd908a4, and its DRC figure is the count after the third
 iteration of a detailed route that was still running. Run 7 repeated run 6
 through global routing with the same figures, and its detailed routing was
-stopped during pin access once its clock tree had been read.
+stopped during pin access once its clock tree had been read. Run 8's slack,
+hold and area are sign-off's, from extracted parasitics, and its DRC figure
+is the detailed router's count after its last iteration. KLayout's DRC deck
+and LVS passed on its GDS.
 
 .. _first_synthesis: first_synthesis.rst
 .. _trial_placement: trial_placement.rst
@@ -42,3 +46,4 @@ stopped during pin access once its clock tree had been read.
 .. _full_pass: full_pass.rst
 .. _pins_on_tracks: pins_on_tracks.rst
 .. _clock_root: clock_root.rst
+.. _first_gds: first_gds.rst
