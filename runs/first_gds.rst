@@ -162,15 +162,28 @@ about 5% of the cell area.
 7 Fixes for the next run
 ========================
 
-Run 9 (commit ea9f024) widens the SRAM grid (M5 at a 1.08 um pitch, M6 and M7
-0.8 um wide at a 2.7 um pitch). On run 8's layout, with only the SRAMs
+Run 9 (commit 7b8956b) widens the SRAM grid (M5 at a 1.08 um pitch, M6 and
+M7 0.8 um wide at a 2.7 um pitch). On run 8's layout, with only the SRAMs
 drawing current and the grid fed at its pins, that took the drop to the worst
 SRAM from 3.9 to 1.8 mV. Global routing now repairs with a 40 ps setup margin
-and 20% slew and capacitance margins. A timing repair on the routed database
-itself was tried on the stock gcd design and dropped: the resizer builds the
-nets it changes from global routes, which a routed database does not hold,
-and it crashed (``grt::GlobalRouter::getPinGridPositions``) or stopped with
-RSZ-0074.
+and 20% slew and capacitance margins.
+
+A timing repair on the routed database itself was tried twice. With buffering
+allowed, the resizer builds the nets that it changes from global routes, which
+a routed database does not hold, and on the stock gcd design it crashed
+(``grt::GlobalRouter::getPinGridPositions``) or stopped with RSZ-0074. With
+threshold-voltage swaps of the same cell size only, on run 8's own database
+and its extracted routes, it read::
+
+    worst slack max -32.9
+    [INFO RSZ-0051] Resized 64 instances: 1 up, 0 up match, 0 down, 63 VT
+    [INFO FLW-0934] Threshold-voltage swap: 63 cells swapped, 1 size changes set back.
+    worst slack max 10.3
+    worst slack min 7.1
+
+Such a swap changes no pin and no wire, so the repair stage now makes it
+after the routing repair. It does not mend the slew miss, whose cause is the
+wire's resistance.
 
 Not done in this run: the hand-off views.
 
