@@ -972,21 +972,21 @@ is the layer's sheet resistance times the pitch over the width. Sheet
 resistances are the kit's extraction values rounded up, with M8 and M9 taken at
 0.4 ohm per square.
 
-=======  ==========  ==========  =====================  ==========  ============
-Layer    Direction   Width (um)  Pitch per rail (um)    ohm/sq      Effective
-                                                                    ohm/sq
-=======  ==========  ==========  =====================  ==========  ============
-M1, M2   horizontal  0.018       0.54 (rails)           0.56, 0.53  15 ohm/um
-                                                                    (rail pair)
-M5       vertical    0.12        5.4 (1.08 over SRAMs)  0.46        20.7 (4.1)
-M6       horizontal  0.288       5.4 (2.7 over SRAMs)   0.38        7.1 (3.6)
-M7       vertical    0.544       5.4 (2.7 over SRAMs)   0.40        4.0 (2.0)
-M8       horizontal  1.6         8.0                    0.40        2.0
-M9       vertical    1.6         8.0                    0.40        2.0
-=======  ==========  ==========  =====================  ==========  ============
+=======  ==========  ============  =====================  ==========  ============
+Layer    Direction   Width (um)    Pitch per rail (um)    ohm/sq      Effective
+                                                                      ohm/sq
+=======  ==========  ============  =====================  ==========  ============
+M1, M2   horizontal  0.018         0.54 (rails)           0.56, 0.53  15 ohm/um
+                                                                      (rail pair)
+M5       vertical    0.12          5.4 (1.08 over SRAMs)  0.46        20.7 (4.1)
+M6       horizontal  0.288 (0.8)   5.4 (2.7 over SRAMs)   0.38        7.1 (1.3)
+M7       vertical    0.544 (0.8)   10.8 (2.7 over SRAMs)  0.40        7.9 (1.4)
+M8       horizontal  1.6           5.4                    0.40        1.4
+M9       vertical    1.6           5.4                    0.40        1.4
+=======  ==========  ============  =====================  ==========  ============
 
 The M8 and M9 straps form the block's supply pins. A 16 um pad of one rail
-covers two of that rail's M9 straps over their full 16 um.
+covers two or three of that rail's M9 straps over their full 16 um.
 
 15.2 IR-drop estimate
 ---------------------
@@ -1040,6 +1040,12 @@ feeding, with about 3 mV of margin, and not with one feed point per bump. The
 finer straps over the SRAMs are needed as well. At the 5.4 um pitch, only one M5
 strap of each rail would cross a payload SRAM, and the V4 and V5 cuts alone
 would drop about 11 mV.
+
+The estimate was low. Sign-off of run 8, with the workload's 65 mW, read 2.16%
+on VDD and 1.61% on VSS, the worst at the payload SRAMs' pins, of which about
+6 mV lay between the M7 straps and the pins. Run 8's grid over the SRAMs had M5
+at a 2.16 um pitch and M6 and M7 0.544 um wide at 2.7 and 5.4 um. The grid of
+the table above, from run 9 on, widens it.
 
 16 Size
 =======
