@@ -112,14 +112,14 @@ functional operation.
 
 The block's supply pins are its M8 and M9 mesh of 1.6 um straps, on a 5.4 um
 pitch for each of VDD and VSS. Signals use M1 to M7 only. The IR-drop limit of
-2% of each rail is met on the assumption that the top level feeds each rail from
-bumps on a 50 um pitch, and that each bump feeds the block as its 16 um pad
-footprint over the M9 straps it covers. With a single feed point for each bump
-the limit is not met. Sign-off of run 8 read 2.16% on VDD and 1.61% on VSS at the
-slow corner (0.63 V), with the workload's 65 mW, which counts 3 mW for each of the
-nine SRAMs, (Kyneton-RTW specification, section 15.2). The drop is counted from the pads down. Any drop that
-the top level adds above the block's M9 straps adds to it, so the top level must
-share the 2% between the levels.
+2% of each rail is judged on the assumption that the top level feeds each rail
+from bumps on a 50 um pitch, and that each bump feeds the block as its 16 um
+pad footprint over the M9 straps it covers. With a single feed point for each
+bump the limit is not met. Sign-off of run 8 read 2.16% on VDD and 1.61% on
+VSS at the slow corner (0.63 V), with the workload's power and each SRAM
+counted at 3 mW (Kyneton-RTW specification, section 15.2). The drop is counted
+from the pads down. Any drop that the top level adds above the block's M9
+straps adds to it, so the top level must share the 2% between the levels.
 
 6 Scan
 ======

@@ -1041,11 +1041,12 @@ finer straps over the SRAMs are needed as well. At the 5.4 um pitch, only one M5
 strap of each rail would cross a payload SRAM, and the V4 and V5 cuts alone
 would drop about 11 mV.
 
-The estimate was low. Sign-off of run 8, with the workload's 65 mW, read 2.16%
-on VDD and 1.61% on VSS, the worst at the payload SRAMs' pins, of which about
-6 mV lay between the M7 straps and the pins. Run 8's grid over the SRAMs had M5
-at a 2.16 um pitch and M6 and M7 0.544 um wide at 2.7 and 5.4 um. The grid of
-the table above, from run 9 on, widens it.
+The estimate was low. Sign-off of run 8, with the workload's power and each
+SRAM counted at 3 mW, read 2.16% on VDD and 1.61% on VSS, the worst at the
+payload SRAMs' pins, of which about 6 mV lay between the M7 straps and the
+pins. Run 8's grid over the SRAMs had M5 at a 2.16 um pitch and M6 and M7
+0.544 um wide at 2.7 and 5.4 um. The grid of the table above, from run 9 on,
+widens it.
 
 16 Size
 =======
