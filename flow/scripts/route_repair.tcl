@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # route_repair.tcl
-# Routing and timing repair of the routed block
+# Rerouting of the nets left in violation
 # ----------------------------------------------------------------------------
 
 # Detailed routing stops after a fixed number of iterations. The wires of
@@ -84,52 +84,3 @@ for { set round 1 } { $round <= $max_rounds } { incr round } {
 lassign [read_violations $report] count nets
 check_antennas -report_file $reports/5_3_route_repair_antennas.log
 utl::info FLW 931 "Route repair: $count violations left."
-
-# ============================================================================
-# Threshold-voltage swap on extracted parasitics
-# ============================================================================
-
-# Global routing's estimate read run 8 at +0.2 ps where the extracted routes
-# gave -32.9 ps. Here the routes are extracted and critical cells are swapped
-# to a faster threshold voltage of the same size, which changes no pin and
-# no wire. A size change that the resizer makes is set back, since the cell
-# would no longer fit its place. The resizer marks the nets of every swapped
-# cell for the global router, which crashes unless it has been started.
-set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $reports/5_3_route_repair.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $reports/5_3_route_repair.spef
-}
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [$inst getMaster]
-}
-global_route -start_incremental
-repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffering \
-  -skip_buffer_removal -skip_last_gasp -verbose
-
-set swapped  0
-set restored 0
-foreach inst [$block getInsts] {
-  set old [dict get $masters [$inst getName]]
-  if { [$inst getMaster] eq $old } {
-    continue
-  }
-  if { [[$inst getMaster] getWidth] == [$old getWidth] } {
-    incr swapped
-  } else {
-    $inst swapMaster $old
-    incr restored
-  }
-}
-utl::info FLW 934 "Threshold-voltage swap: $swapped cells swapped, $restored size changes set back."
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
