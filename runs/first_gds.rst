@@ -162,7 +162,7 @@ about 5% of the cell area.
 7 Fixes for the next run
 ========================
 
-Run 9 (commit 7b8956b) widens the SRAM grid (M5 at a 1.08 um pitch, M6 and
+Run 9 widens the SRAM grid (M5 at a 1.08 um pitch, M6 and
 M7 0.8 um wide at a 2.7 um pitch). On run 8's layout, with only the SRAMs
 drawing current and the grid fed at its pins, that took the drop to the worst
 SRAM from 3.9 to 1.8 mV. Global routing now repairs with a 40 ps setup margin
@@ -181,9 +181,10 @@ and its extracted routes, it read::
     worst slack max 10.3
     worst slack min 7.1
 
-Such a swap changes no pin and no wire, so the repair stage now makes it
-after the routing repair. It does not mend the slew miss, whose cause is the
-wire's resistance.
+Such a swap changes no pin, and the repair stage of run 9 first made it after
+the routing repair. There it took the wires of the swapped cell's nets away
+(``runs/grid_and_margins.rst``), and it was taken out again. It would not
+have mended the slew miss, whose cause is the wire's resistance.
 
 Not done in this run: the hand-off views.
 
