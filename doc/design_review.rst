@@ -153,8 +153,9 @@ passed.
        finer straps over the SRAMs. The drop is estimated in the specification.
      - Drop estimate in the specification (1.5%). Sign-off drop check in the
        first full run.
-     - open: sign-off of run 8 read 2.16% on VDD and 1.61% on VSS, the worst
-       at the payload SRAMs' pins; run 9 widens the grid over the SRAMs
+     - passed in run 9 (sign-off: VDD 1.53%, VSS 1.20%), after run 8 read
+       2.16% on VDD at the payload SRAMs' pins and the grid over the SRAMs
+       was widened
    * - 13
      - The sizing rule picks ``ENTRIES`` = 28 (49,600 cells). The outline then
        gives 52.6% utilization, and the chains exceed 700 flops.

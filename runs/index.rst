@@ -20,6 +20,7 @@ Run   Record                      Stage         Commit     WNS      TNS       Ho
 6     `pins_on_tracks`_           global route  cd908a4    +0.4     0         +15.0     0      3,004    9,672
 7     `clock_root`_               global route  1f78b02    +0.4     0         +15.0     0      n/a      9,672
 8     `first_gds`_                GDS           4f7171f    -32.9    -738.7    +7.1      0      0        9,682
+9     `grid_and_margins`_         GDS           0ca505f    +7.4     0         +7.2      0      0        9,692
 ====  ==========================  ============  =========  =======  ========  ========  =====  =======  ==========================
 
 Slack at placement is with ideal clocks and placement parasitics, and the hold
@@ -37,7 +38,7 @@ through global routing with the same figures, and its detailed routing was
 stopped during pin access once its clock tree had been read. Run 8's slack,
 hold and area are sign-off's, from extracted parasitics, and its DRC figure
 is the detailed router's count after its last iteration. KLayout's DRC deck
-and LVS passed on its GDS.
+and LVS passed on its GDS. Run 9's figures are also sign-off's.
 
 .. _first_synthesis: first_synthesis.rst
 .. _trial_placement: trial_placement.rst
@@ -47,3 +48,4 @@ and LVS passed on its GDS.
 .. _pins_on_tracks: pins_on_tracks.rst
 .. _clock_root: clock_root.rst
 .. _first_gds: first_gds.rst
+.. _grid_and_margins: grid_and_margins.rst
