@@ -119,7 +119,12 @@ DRC, LVS, routing              pass                 pass
 =============================  ===================  ===================
 
 The pending list was brought to run 9 (the three rows of run 8 removed, the
-clock slew added), and the run was repeated for the record.
+clock slew added), and the run was repeated for the record with ``-j 12``::
+
+    SIGNOFF OPEN kyneton_rtw (not signed off): 27 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The scan flush passed on all 16 chains of the routed database, and failed on
+chain 3 alone with its deliberate fault.
 
 7 Own checks and hand-off
 =========================
