@@ -118,6 +118,10 @@ Standard-cell area             9,681.6 um2          9,691.6 um2
 DRC, LVS, routing              pass                 pass
 =============================  ===================  ===================
 
+The worst clock pin hangs on ``clknet_leaf_121_clk_regs``, whose BUFx12
+drives 30 registers spread over 31 x 37 um, within the tree builder's 60 um
+cluster diameter. The other three pins were not traced.
+
 The pending list was brought to run 9 (the three rows of run 8 removed, the
 clock slew added), and the run was repeated for the record with ``-j 12``::
 
