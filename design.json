@@ -78,7 +78,8 @@
       "+test=ring_reset +seed=8",
       "+test=registers +seed=9",
       "+test=inval_storm +seed=10",
-      "+test=walk_key +seed=11"
+      "+test=walk_key +seed=11",
+      "+test=crossing +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -31,7 +31,8 @@ BENCH_RUNS     := workload:1 \
                   ring_reset:8 \
                   registers:9 \
                   inval_storm:10 \
-                  walk_key:11
+                  walk_key:11 \
+                  crossing:12
 
 BENCH_FLAGS    := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                   -Wno-UNOPTFLAT -Wno-TIMESCALEMOD --x-initial unique --x-assign unique \

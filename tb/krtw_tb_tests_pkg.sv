@@ -36,6 +36,7 @@ package krtw_tb_tests_pkg;
         "registers":    registers();
         "inval_storm":  invalidation_storm();
         "walk_key":     walk_cache_key();
+        "crossing":     crossing();
         default:        bench_error($sformatf("no test named '%s'", name));
       endcase
     endtask
@@ -2251,6 +2252,206 @@ package krtw_tb_tests_pkg;
       $display("inval_storm: %0d invalidations started back to back, %0d frames refused while held, %0d requests answered during the storm, longest latency %0d cycles",
                storm, env.nacks - nacks_before, env.requests.answered_count - answered_before, env.requests.latency_max);
       env.expect_register(REG_INV_STATUS, env.registers.read(REG_INV_STATUS), "inval_storm: status after the storm");
+    endtask
+
+    // ========================================================================
+    // Register crossing: held writes and a slow core clock
+    // ========================================================================
+
+    task automatic crossing();
+      leaf_t hot [$];
+      leaf_t cold [$];
+      leaf_t none [$];
+
+      start();
+      env.responder.latency_min = 8;
+      env.responder.latency_max = 20;
+      env.configure(4);
+
+      distinct_leaves(16, hot, none);
+      distinct_leaves(1, cold, hot);
+      foreach (hot[i]) begin
+        void'(env.send_leaf(hot[i]));
+      end
+      env.drain();
+      fill_at_held_write(cold[0], hot);
+
+      slow_core_bursts(57.7);
+      read_all_registers("crossing: at the end");
+    endtask
+
+    // A WINDOW write stays held in the crossing until its invalidation enters
+    // R2. A fill granted at the edge where the write starts the invalidation
+    // takes the slot that the invalidation would have had, so the grant moves
+    // one edge later. The leaf of a held walk is let go at a range of times
+    // around that edge.
+    task automatic fill_at_held_write(leaf_t target, leaf_t hot [$]);
+      table_image    image;
+      invalidation_t invalidation;
+      ring_frame     frame;
+      bit [7:0]      address;
+      bit [63:0]     value;
+      int            serial;
+      int            offset;
+      int            grant_low;
+      int            grant_high;
+      int            fill_delay;
+      longint        release_cycle;
+
+      env.quiesce();
+      env.write_register(REG_INV_WINDOW, {59'd0, 1'b0, target.window});
+      env.registers.write(REG_INV_WINDOW, {59'd0, 1'b0, target.window});
+      env.write_register(REG_INV_BASE, 64'(target.region_base));
+      env.registers.write(REG_INV_BASE, 64'(target.region_base));
+      env.write_register(REG_INV_LIMIT, 64'(region_limit(target)));
+      env.registers.write(REG_INV_LIMIT, 64'(region_limit(target)));
+
+      // A WINDOW write starts its invalidation at the same edge as INV_START
+      measure_invalidation_grant(target, hot, grant_low, grant_high);
+      measure_fill_grant(target, hot, fill_delay);
+      $display("crossing: invalidation granted %0d..%0d cycles after the header, fill granted %0d cycles after its leaf response",
+               grant_low, grant_high, fill_delay);
+
+      for (int step = -4; step <= 4; step++) begin
+        offset = grant_low - 1 - fill_delay + step;
+
+        // Range out of the cache, then a walk stopped at its leaf read
+        void'(note_start(target));
+        env.write_register(REG_INV_START, env.random.next());
+        env.wait_invalidations();
+        env.responder.hold[target.address] = 1;
+        serial = env.requests.push(target.window, env.builder.address_in(target), 1'b0);
+        while (env.responder.held_reads(target.address) == 0) begin
+          env.wait_cycles(1);
+        end
+        for (int i = 0; i < 200; i++) begin
+          void'(env.send_leaf(hot[env.random.below(hot.size())]));
+        end
+
+        // Disabled windows 14 and 15 take new root indexes, so that only the
+        // register value and the invalidation count show the write
+        address = REG_WINDOW_FIRST + 8'(14 + (step & 1));
+        value   = 64'(env.random.below(1 << 16));
+        image   = env.history.change();
+        env.registers.write(address, value);
+        env.registers.apply(image);
+        invalidation.all_windows   = 0;
+        invalidation.window        = address[3:0];
+        invalidation.base          = '0;
+        invalidation.limit         = '1;
+        invalidation.number        = env.registers.invalidations_started;
+        invalidation.version       = env.history.newest_version();
+        invalidation.started_cycle = -1;
+        env.pending.push_back(invalidation);
+        env.tracker.started(invalidation);
+
+        env.lock_ring();
+        env.wait_ring_cycles(8);
+        frame = env.ring.send_access(1, 1'b1, address, value);
+        while (frame.header_cycle < 0) begin
+          env.wait_cycles(1);
+        end
+        release_cycle = frame.header_cycle + offset;
+        while (env.cycle + 1 < release_cycle) begin
+          env.wait_cycles(1);
+        end
+        env.responder.let_go(target.address, env.cycle + 1);
+        env.wait_frame(frame);
+        env.unlock_ring();
+        if (!frame.returned || frame.back[0][10]) begin
+          bench_error($sformatf("crossing: WINDOW frame at leaf offset %0d was not accepted", offset));
+        end
+        env.started_at(invalidation.number, frame.header_cycle);
+
+        // One invalidation for the write, and the register holds the new value
+        env.wait_invalidations();
+        env.wait_serial(serial);
+        env.expect_register(address, value, "crossing: WINDOW write held with a fill at its start");
+        env.drain();
+      end
+      $display("crossing: WINDOW writes held while a fill was granted %0d..%0d cycles after the header",
+               grant_low - 5, grant_low + 3);
+    endtask
+
+    // With the core clock several ring cycles long, the core lowers acknowledge
+    // well after the ring side has taken the result, and read frames sent
+    // directly behind an access arrive while it is still high. Each fetch must
+    // still read the register it names.
+    task automatic slow_core_bursts(real period_ns);
+      ring_frame frames [$];
+      bit [63:0] limit;
+      bit [63:0] base;
+      bit [63:0] data;
+      bit        started;
+      int        accepted;
+      int        returned;
+
+      env.quiesce();
+      limit = 64'(env.random.below(1 << 24));
+      env.write_register(REG_INV_LIMIT, limit);
+      env.registers.write(REG_INV_LIMIT, limit);
+      core_slow_period_ns = period_ns;
+      accepted = 0;
+      returned = 0;
+
+      for (int burst = 0; burst < 3; burst++) begin
+        do begin
+          base = 64'(env.random.below(1 << 24));
+        end while (base == limit || base == env.registers.inv_base);
+
+        // A write, then read frames one idle cycle apart. The gap ahead of the
+        // write leaves the crossing idle, whatever the previous access was.
+        env.lock_ring();
+        env.wait_ring_cycles(100);
+        frames.delete();
+        frames.push_back(env.ring.send_access(1, 1'b1, REG_INV_BASE, base));
+        for (int i = 0; i < 16; i++) begin
+          frames.push_back(env.ring.send_access(1, 1'b0, REG_INV_LIMIT, env.random.next()));
+        end
+        foreach (frames[i]) begin
+          env.wait_frame(frames[i]);
+        end
+        env.registers.write(REG_INV_BASE, base);
+
+        if (!frames[0].returned || !env.check_return(frames[0], 1'b1, REG_INV_BASE) || frames[0].back[0][10]) begin
+          bench_error("crossing: INV_BASE write refused with the crossing idle");
+        end
+
+        // Each accepted read returns the fetch of the accepted read before it
+        started = 0;
+        for (int i = 1; i < frames.size(); i++) begin
+          if (!frames[i].returned || !env.check_return(frames[i], 1'b0, REG_INV_LIMIT)) begin
+            bench_error($sformatf("crossing: read frame %0d of burst %0d lost", i, burst));
+            continue;
+          end
+          if (frames[i].back[0][10]) begin
+            continue;
+          end
+          data = {frames[i].back[4], frames[i].back[3], frames[i].back[2], frames[i].back[1]};
+          if (started) begin
+            if (!frames[i].back[0][9]) begin
+              bench_error($sformatf("crossing: read frame %0d of burst %0d accepted behind a fetch without its data",
+                                    i, burst));
+            end else if (data != limit) begin
+              bench_error($sformatf("crossing: fetch of INV_LIMIT returned %016h, expected %016h (burst %0d)", data,
+                                    limit, burst));
+            end
+            returned++;
+          end
+          started = 1;
+          accepted++;
+        end
+        env.ring.fetch_known = started || env.ring.fetch_known;
+        env.unlock_ring();
+        env.expect_register(REG_INV_BASE, base, "crossing: write directly ahead of read frames");
+      end
+
+      core_slow_period_ns = 0.0;
+      $display("crossing: core clock at %0.1f ns, %0d reads accepted directly behind an access, %0d fetches returned",
+               period_ns, accepted, returned);
+      if (returned == 0) begin
+        bench_error("crossing: no fetch was returned within a burst");
+      end
     endtask
   endclass
 

@@ -47,10 +47,17 @@ module kyneton_rtw_tb;
     clk_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
     clk_low_ns  = $floor(period_ns * 1000.0 + 0.5) / 1000.0 - clk_high_ns;
     forever begin
-      #(clk_low_ns);
-      clk = 1'b1;
-      #(clk_high_ns);
-      clk = 1'b0;
+      if (core_slow_period_ns > 0.0) begin
+        #(core_slow_period_ns / 2.0);
+        clk = 1'b1;
+        #(core_slow_period_ns / 2.0);
+        clk = 1'b0;
+      end else begin
+        #(clk_low_ns);
+        clk = 1'b1;
+        #(clk_high_ns);
+        clk = 1'b0;
+      end
     end
   end
 
