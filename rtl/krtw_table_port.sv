@@ -38,6 +38,7 @@ module krtw_table_port
   logic                  response_pin_valid;
   logic [WALKER_W-1:0]   response_id;
   logic [WALKERS-1:0]    response_target;
+  logic [59:0]           response_fields;
 
   // ==========================================================================
   // Request register
@@ -88,13 +89,17 @@ module krtw_table_port
     end
   end
 
+  // Entry bits 59:56 are ignored by every entry format, so they are not
+  // registered
   always_ff @(posedge clk) begin
     if (tbl_resp_valid && tbl_resp_ready) begin
-      response_data  <= tbl_resp_data;
-      response_id    <= tbl_resp_id;
-      response_error <= tbl_resp_error;
+      response_fields <= {tbl_resp_data[63:60], tbl_resp_data[55:0]};
+      response_id     <= tbl_resp_id;
+      response_error  <= tbl_resp_error;
     end
   end
+
+  assign response_data = {response_fields[59:56], 4'd0, response_fields[55:0]};
 
   // ==========================================================================
   // Routing

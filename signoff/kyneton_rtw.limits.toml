@@ -112,3 +112,10 @@ min    = 1000
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max    = 7
+
+# Outline fixed at RTL freeze from the frozen RTL's measured area: a 3:2
+# rectangle of 189.972 x 126.630 um at 50% utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 24000
+max    = 24110
