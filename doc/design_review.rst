@@ -296,3 +296,80 @@ key of the walk cache. It is listed below in the same form.
        consumed cleared.
      - Bench run ``walk_key``.
      - fixed, passed in the bench (commit 88ee29f)
+
+4 Surviving mutants
+===================
+
+The mutant check of section 1 left five mutants that no bench run caught. Each
+was worked through from the ports. Two can be reached there, and the bench run
+``crossing`` was added for them. Its core clock is slowed for one part, since
+the Kyneton-RTW specification (section 3.1) relates the two clocks in no way.
+The other three cannot be told from the design at the ports in a bench run. The
+five are listed below with the numbers of the mutant draw, which the later check
+drew again unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 50 20
+
+   * - No.
+     - Mutant
+     - Reached from the ports
+     - Outcome
+   * - 2
+     - ``acknowledge_sync`` taken as 0 where the ring side of the crossing
+       raises ``request`` (``krtw_crossing_ring``)
+     - Yes. The ring side raises ``request`` for a new access while the
+       acknowledge of the last one is still high. At a core clock of 1.111 ns
+       the core lowers ``acknowledge`` within a ring cycle, and the access is
+       only performed earlier. With a core clock several ring cycles long, a
+       read frame accepted directly behind an access completes against the old
+       acknowledge, and the next read returns the value fetched before it.
+     - Caught by run ``crossing`` (core clock 57.7 ns, a fetch of
+       ``INV_LIMIT`` returned the old ``INV_BASE``)
+   * - 107
+     - ``staged || inval_start`` inverted in the flag that holds a
+       ``TABLE_BASE`` or ``WINDOW[w]`` write for its invalidation
+       (``krtw_regs``)
+     - Yes. The flag then alternates from the start of the invalidation, and
+       the write is applied only if the invalidation enters R2 an even number
+       of cycles after its start. A fill granted at the edge of the start takes
+       the slot and delays the invalidation by one edge, so the write is not
+       applied and starts a second invalidation.
+     - Caught by run ``crossing`` (leaf of a held walk let go at nine times
+       around that edge, ``INV_STATUS`` counted one invalidation more than
+       were started)
+   * - 14
+     - Reset of the table-port arbiter's pointer lost (``krtw_miss_arbiter``
+       in ``krtw_table_port``)
+     - No, equivalent at the ports. After a reset every walker is idle and the
+       root and walk caches are empty, so the first table read is a root read.
+       A walker reaches it through the root-cache port, which grants one walker
+       at each edge, and finds the table request register empty. The first
+       read after a reset is therefore loaded alone, its grant sets the pointer
+       past the winner in both versions, and the two agree from then on.
+     - Survives. The proof would have to follow the walkers and the root-cache
+       port, and does not finish.
+   * - 16
+     - Syndrome bit 4 inverted in the comparison that corrects data bit 24
+       (code 30) of the payload word (``krtw_secded_pkg``, in
+       ``krtw_resolve``)
+     - No, equivalent at the ports. A hit reads the word that its fill wrote,
+       which is the encoded payload unchanged, with data bit 0 inverted
+       (``ERR_INJECT`` bit 0) or with data bits 0 and 1 inverted (bit 1). The
+       syndrome is 0, 3 with odd parity or 6 with even parity. The mutant
+       corrects bit 24 on syndrome 14 in place of 30, and neither occurs.
+     - Survives. The proof cuts out the payload SRAM, whose read data are then
+       free.
+   * - 97
+     - Bit 27 of ``CORR_COUNT`` stuck at 0 (``krtw_regs``)
+     - No, not in a short run. The bit first rises at the 2^27th
+       (134,217,728th) counted correction. Each is one hit, at most one per
+       cycle, so at least 149 ms of core time. The run ``workload`` took
+       0.069 s of processor time for 5,829 cycles, so the count would take
+       about 1,590 s against the 40 s allowed for all runs.
+     - Survives, within the limit for control logic
+
+The mutant check of commit c08d18f, with the twelve runs, caught 28 of the 30
+mutants drawn over all modules (one more proved equivalent and one set aside)
+and 19 of the 20 in control logic. Mutants 14, 16 and 97 are its survivors.
