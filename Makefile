@@ -5,7 +5,8 @@
 
 SHELL      := /bin/bash
 BUILD      := build
-SIGNOFF    := signoff run signoff/kyneton_rtw.toml
+# Sign-off runs on a fixed thread count, so that its runs repeat exactly
+SIGNOFF    := signoff run signoff/kyneton_rtw.toml -j 8
 
 .PHONY: all ci ci-signoff ci-early signoff clean
 
@@ -39,7 +40,7 @@ ci-early: ci-flow
 # hide the others
 signoff: handoff
 	status=0; \
-	$(SIGNOFF) || status=1; \
+	$(SIGNOFF) --record || status=1; \
 	$(MAKE) --no-print-directory scan-flush || status=1; \
 	$(MAKE) --no-print-directory scan-flush-fault || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

@@ -28,6 +28,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Every scan flop takes its scan input, and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
+
+# Held constant here, scan_en's own tree is timed in neither mode. It is left
+# so because the tester changes scan_en only between the last shift edge and
+# the capture edge, a full 10 ns shift period apart, while the tree takes
+# well under 1 ns. A probe on run 9's routed database, with this case
+# analysis lifted and scan_en on the shift budget of 4 ns, measured the
+# latest arrival at a scan-enable or clock-gate enable pin 4.83 ns after the
+# mean clock arrival at SS (setup slack +5.2 ns) and the earliest 0.23 ns at
+# FF (hold slack +33.5 ps on a zero minimum delay). The flow's own SDC leaves
+# scan_en free, so hold repair covers this tree.
 # The reset synchronizers are bypassed, so the reset pins act directly
 set_case_analysis 1 [get_ports scan_mode]
 

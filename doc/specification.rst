@@ -809,9 +809,21 @@ Every flop is scanned. Synthesis maps to ``DFFHQNx1`` to ``DFFHQNx3``
 ``SDFHx1`` family cells and stitches 16 chains by placement. Chains 0 to 14 are
 on ``clk`` and are balanced to within one flop. Chain 15 is on ``ring_clk`` and
 holds the ring domain. No chain ends on the first stage of a synchronizer. The
-frozen RTL has 10,239 flops after the floorplan (section 16.1), 10,088 of them on ``clk``, so chains
+frozen RTL has 10,239 flops (section 16.1), 10,088 of them on ``clk``, so chains
 0 to 14 hold 672 or 673 flops each and shift in 6.73 us at 100 MHz, and chain 15
 holds the 151 ring-domain flops.
+
+Once the clock tree is built, the chains are cut again from one walk through
+the clock leaves of their domain. The leaves are taken in vertical strips of
+about 30 um, up and down, and the flops of each leaf in strips of their own.
+A scan step inside one leaf has no skew to overcome, and on run 9's tree
+every such step had at least 10 ps of hold slack at FF before repair. Chains
+stitched by location join flops of different leaves at almost every step, and
+hold repair put a buffer on about 7,200 scan inputs in runs 8 and 9. On run
+9's tree, with placement parasitics, 5,265 scan inputs were below the 15 ps
+hold margin in the order by location and 1,976 in the order by leaf. The walk
+adds scan wire, about 42 mm against 17 mm, which the router takes on M2 and
+M3 between neighbouring flops.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind a wrapper, with ``SE`` tied
 to ``scan_en``, so gated registers shift too. There is one gate for the data

@@ -42,10 +42,11 @@ ORFS = env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) --no-print-directory \
 SYNTH_INPUTS        = $(sort $(wildcard rtl/*.sv)) flow/config.mk constraints/func.sdc
 FLOORPLAN_INPUTS    = $(FLOW_STAMPS)/synth.sum flow/scripts/floorplan.tcl flow/scripts/pins.tcl \
                       flow/scripts/macros.tcl flow/scripts/scan_swap.tcl flow/scripts/pdn.tcl
-GLOBAL_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sum flow/scripts/scan_stitch.tcl
+GLOBAL_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sum flow/scripts/scan_stitch.tcl flow/scripts/scan_procs.tcl
 PLACE_INPUTS        = $(FLOW_STAMPS)/global_place.sum flow/scripts/place_repair.tcl
 CTS_INPUTS          = $(FLOW_STAMPS)/place.sum flow/config.mk:Clock_tree constraints/func.sdc \
-                      flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl
+                      flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl \
+                      flow/scripts/scan_reorder.tcl flow/scripts/scan_procs.tcl
 GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts.sum flow/config.mk:Routing flow/scripts/route_prepare.tcl \
                       flow/scripts/route_report.tcl
 ROUTE_INPUTS        = $(FLOW_STAMPS)/global_route.sum flow/config.mk:Routing flow/config.mk:Detailed_routing

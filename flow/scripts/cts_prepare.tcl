@@ -130,4 +130,22 @@ foreach gate [$block getInsts] {
 }
 utl::info FLW 913 "Added $clone_count clock gate clones."
 
+# ============================================================================
+# Clock gate size
+# ============================================================================
+
+# The RTL's ICGx1 (RVT) took 30 to 50 ps to drive the first buffer of its
+# subtree, and on a trial tree from run 9's placement the gated registers
+# came last: walker 0's at 342.8 ps, 63 ps after the earliest register. Every
+# gate and clone is made an ICGx3 (LVT), which has the same pins.
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+set gate_count  0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gate_count
+  }
+}
+utl::info FLW 918 "Clock gates made [$gate_master getName]: $gate_count."
+
 detailed_placement

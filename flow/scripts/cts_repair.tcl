@@ -54,8 +54,11 @@ estimate_parasitics -placement
 # registers arrived 75 ps after the walkers' through two such buffers. Each
 # round removes the delay buffer nearest the root on the path to the latest
 # register. The removal stands if the latest arrival falls and the skew
-# stays within its limit or does not grow.
-set skew_limit 80.0
+# stays within its limit or does not grow. The limit leaves room under the
+# specification's 80 ps for the routed wires (skew grew by 8.6 ps from this
+# estimate to the routed tree in run 9) and for revision B's flops on
+# existing leaves.
+set skew_limit 55.0
 
 # Register clock pins, and the SRAM clock pins once they are joined again
 proc register_arrival_range {} {
@@ -301,6 +304,12 @@ foreach trial $trials {
 
 # A second pass, now with the SRAMs among the clock pins
 balance_tree $skew_limit
+
+# ============================================================================
+# Scan order
+# ============================================================================
+
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # ============================================================================
 # Timing repair
