@@ -16,6 +16,7 @@ include model/model.mk
 include flow/flow.mk
 include flow/pdn_scan.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

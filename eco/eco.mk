@@ -1,0 +1,80 @@
+# ----------------------------------------------------------------------------
+# eco.mk
+# Revision B, an ECO on the routed base
+# ----------------------------------------------------------------------------
+
+REVB_VARIANT   := revb
+REVB_RESULTS   := $(FLOW_WORK)/results/asap7/kyneton_rtw/$(REVB_VARIANT)
+REVB_WORK      := build/eco
+REVB_THREADS   := 4
+
+# The base's routed database and its parasitics. Another routed database
+# can stand in for a trial (REVB_BASE_ODB=... REVB_BASE_SPEF=...).
+REVB_BASE_ODB  ?= $(FINAL_ODB)
+REVB_BASE_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+ECO_STAGE_TCL  ?= flow/scripts/eco_route.tcl
+
+REVB_EDIT      := eco/revb_edit.tcl eco/revb_pins.tcl
+REVB_SDC       := eco/func.sdc eco/shift.sdc
+
+.PHONY: revb revb-trial revb-measure check-revb-budgets check-revb-budgets-fault
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# The ECO stage runs the edit script on the base's final database in a
+# variant of its own, reroutes what changed, and makes the final stage and
+# the GDS from it. Its report (5_4_eco.rpt) counts the disturbed instances.
+revb: $(FLOW_STAMPS)/final.done
+	$(MAKE) --no-print-directory eco FLOW_VARIANT=$(REVB_VARIANT) FROM=$(FLOW_VARIANT) \
+	  ECO_EDIT_TCL=eco/revb_edit.tcl ECO_SDC=$(CURDIR)/eco/func.sdc ECO_THREADS=$(REVB_THREADS)
+
+# The same stage stopped where detailed routing would start (eco/trial.tcl),
+# on a copy of a routed database: pins placed, cells moved and legalized,
+# global routing updated, disturbed instances listed.
+revb-trial:
+	@mkdir -p $(REVB_WORK)/trial
+	ECO_INPUT_ODB=$(abspath $(REVB_BASE_ODB)) ECO_SDC=$(CURDIR)/eco/func.sdc ECO_SPEF=$(abspath $(REVB_BASE_SPEF)) \
+	  ECO_EDIT_TCL=$(CURDIR)/eco/revb_edit.tcl ECO_THREADS=$(REVB_THREADS) ECO_STAGE_TCL=$(abspath $(ECO_STAGE_TCL)) \
+	  ECO_TRIAL_ODB=$(CURDIR)/$(REVB_WORK)/trial/trial.odb ECO_TRIAL_REPORT=$(CURDIR)/$(REVB_WORK)/trial/disturbed.txt \
+	  $(ORFS) FLOW_VARIANT=revb_trial NUM_CORES=$(REVB_THREADS) run RUN_SCRIPT=$(CURDIR)/eco/trial.tcl \
+	    RUN_LOG_NAME_STEM=revb_trial > $(REVB_WORK)/trial/trial.log 2>&1
+	@grep '^revb' $(REVB_WORK)/trial/trial.log
+	test -s $(REVB_WORK)/trial/trial.odb
+
+# ============================================================================
+# Timing of the port paths
+# ============================================================================
+
+# The base's database with its SPEF under the base's and revision B's
+# constraints, with the table-port pins moved alone, and the trial's
+# database, each at the slow and the fast corner. Nets that a move changed
+# are timed with placement estimates.
+REVB_MEASURE = MEASURE_ODB=$(abspath $(2)) MEASURE_SDC=$(1) MEASURE_SPEF=$(abspath $(REVB_BASE_SPEF)) \
+               MEASURE_WORK=$(REVB_WORK)/measure $(3) \
+               openroad -no_init -no_splash -threads 1 -exit eco/measure.tcl
+
+revb-measure:
+	@mkdir -p $(REVB_WORK)/measure
+	@grep '^net ' $(REVB_WORK)/trial/disturbed.txt | cut -d' ' -f2- > $(REVB_WORK)/measure/trial_nets.txt
+	@for corner in slow fast; do \
+	  $(call REVB_MEASURE,constraints/func.sdc,$(REVB_BASE_ODB),MEASURE_CORNER=$$corner) \
+	    > $(REVB_WORK)/measure/base_func_$$corner.log 2>&1 & \
+	  $(call REVB_MEASURE,eco/func.sdc,$(REVB_BASE_ODB),MEASURE_CORNER=$$corner) \
+	    > $(REVB_WORK)/measure/revb_func_$$corner.log 2>&1 & \
+	  $(call REVB_MEASURE,eco/shift.sdc,$(REVB_BASE_ODB),MEASURE_CORNER=$$corner) \
+	    > $(REVB_WORK)/measure/revb_shift_$$corner.log 2>&1 & \
+	  $(call REVB_MEASURE,eco/func.sdc,$(REVB_BASE_ODB),MEASURE_CORNER=$$corner MEASURE_EDIT=eco/revb_pins.tcl) \
+	    > $(REVB_WORK)/measure/pins_func_$$corner.log 2>&1 & \
+	  wait; \
+	  for mode in func shift; do \
+	    $(call REVB_MEASURE,eco/$$mode.sdc,$(REVB_WORK)/trial/trial.odb,MEASURE_CORNER=$$corner \
+	      MEASURE_ESTIMATED=$(REVB_WORK)/measure/trial_nets.txt) > $(REVB_WORK)/measure/trial_$${mode}_$$corner.log 2>&1 & \
+	  done; \
+	  wait; \
+	done
+	@for log in $(REVB_WORK)/measure/*.log; do \
+	  echo "== $$(basename $$log .log)"; sed -n '/^group/,/^slew/p' $$log; \
+	  grep -q '^slew violations' $$log || { echo "no result in $$log"; exit 1; }; \
+	done
