@@ -3,7 +3,8 @@
 # Core clock insertion delay and skew at one corner
 # ----------------------------------------------------------------------------
 
-# Usage: CLOCK_ODB=file CLOCK_CORNER=slow|fast openroad -no_init -exit scripts/check_clock_tree.tcl
+# Usage: CLOCK_ODB=file CLOCK_CORNER=slow|fast [CLOCK_SDC=file]
+#        openroad -no_init -exit scripts/check_clock_tree.tcl
 
 # The SDC sets globals of its own (core_clock, ring_clock, pin and so on), so
 # this script keeps clear of those names.
@@ -72,7 +73,7 @@ foreach macro {fakeram_32x46 fakeregfile_128x64 fakeram_256x64 fakeram7_256x32} 
 read_db $odb_file
 
 set ::clock_tree_built 1
-read_sdc $project/constraints/func.sdc
+read_sdc [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : "$project/constraints/func.sdc"}]
 set_propagated_clock [all_clocks]
 
 set spef_file [file rootname $odb_file].spef

@@ -3,7 +3,11 @@
 # Floorplan, pin and scan targets on a placed database
 # ----------------------------------------------------------------------------
 
-# Usage: PLACED_ODB=file openroad -no_init -exit scripts/check_floorplan.tcl
+# Usage: PLACED_ODB=file [TABLE_PORT_SIDE=north|east] [BASE_ODB=file]
+#        openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Revision B gives TABLE_PORT_SIDE=east, and BASE_ODB names the base's
+# routed database, against which macros, flops and the clock pin are held.
 
 # Target                 Value
 set utilization_target   50.0
@@ -13,6 +17,7 @@ set aspect_margin        0.01
 set channel_width        6.0
 set scan_chains          16
 set top_signal_layer     M7
+set table_port_side      [expr {[info exists ::env(TABLE_PORT_SIDE)] ? $::env(TABLE_PORT_SIDE) : "north"}]
 
 read_db $::env(PLACED_ODB)
 set block [ord::get_db_block]
@@ -172,6 +177,8 @@ foreach bterm [$block getBTerms] {
     set right $west
   } elseif {[string match resp_* $name]} {
     set right [expr {$east && $y <= $die_bottom + $die_height * 2.0 / 3.0}]
+  } elseif {[string match tbl_* $name] && $table_port_side eq "east"} {
+    set right [expr {$east && $y >= $die_bottom + $die_height * 2.0 / 3.0}]
   } elseif {[string match tbl_* $name]} {
     set right [expr {$north && $x >= $die_middle}]
   } elseif {$name eq "clk"} {
@@ -198,12 +205,17 @@ foreach setting {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   set level [expr {$layer ne "" && [$tech findLayer $layer] ne "NULL" ? [[$tech findLayer $layer] getRoutingLevel] : 99}]
   verdict routing [expr {$level >= 1 && $level <= $top_routing}] "$setting = $layer, signals on M1 to $top_signal_layer"
 }
+# odb::getWireShapes is missing from the installed OpenROAD, so each wire is
+# decoded, and the layer read after every path, segment and via.
+set wire_decoder [odb::dbWireDecoder]
+set layer_opcodes [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+                        $::odb::dbWireDecoder_VWIRE $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]
 set wired_high {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-  foreach shape [odb::getWireShapes [$net getWire]] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getRoutingLevel] > $top_routing} {
+  $wire_decoder begin [$net getWire]
+  while {[set opcode [$wire_decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in $layer_opcodes && [[$wire_decoder getLayer] getRoutingLevel] > $top_routing} {
       lappend wired_high [$net getName]
       break
     }
@@ -300,6 +312,50 @@ verdict "scan balance" [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::math
   "clk chains [tcl::mathfunc::min {*}$core_lengths] to [tcl::mathfunc::max {*}$core_lengths] flops"
 verdict "scan coverage" [expr {$stitched == $scan_flops && ![llength $broken]}] \
   "$stitched of $scan_flops scan flops stitched, chains not reaching scan_out: [llength $broken]"
+
+# ============================================================================
+# Against the base
+# ============================================================================
+
+# Macro placement, the flop count and the clock pin are frozen for an ECO
+if {[info exists ::env(BASE_ODB)] && $::env(BASE_ODB) ne ""} {
+  set base_db [odb::dbDatabase_create]
+  odb::read_db $base_db $::env(BASE_ODB)
+  set base_block [[$base_db getChip] getBlock]
+
+  proc flops {block} {
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+        incr count
+      }
+    }
+    return $count
+  }
+
+  set moved {}
+  set base_macros 0
+  foreach base_inst [$base_block getInsts] {
+    if {![[$base_inst getMaster] isBlock]} continue
+    incr base_macros
+    set inst [$block findInst [$base_inst getName]]
+    if {$inst eq "NULL" || [$inst getLocation] ne [$base_inst getLocation]
+        || [$inst getOrient] ne [$base_inst getOrient]} {
+      lappend moved [string map {\\ {}} [$base_inst getName]]
+    }
+  }
+  verdict "macros as base" [expr {![llength $moved] && $base_macros == [llength $macros]}] \
+    "[llength $macros] macros against the base's $base_macros, [llength $moved] moved [lrange $moved 0 3]"
+
+  set flop_count [flops $block]
+  set base_flops [flops $base_block]
+  verdict "flops as base" [expr {$flop_count == $base_flops}] "$flop_count flops and clock gates against the base's $base_flops"
+
+  set clock_place [pin_place [$block findBTerm clk]]
+  set base_clock  [pin_place [$base_block findBTerm clk]]
+  verdict "clock pin as base" [expr {[lrange $clock_place 0 1] eq [lrange $base_clock 0 1]}] \
+    "clk at [lrange $clock_place 0 1], base [lrange $base_clock 0 1]"
+}
 
 # ============================================================================
 # Verdict

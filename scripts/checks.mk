@@ -13,12 +13,21 @@ CLOCK_FAULT_ODB ?= $(CHECK_RESULTS)/4_cts.odb
 SLVT_ODB        ?= $(CHECK_RESULTS)/6_final.odb
 FINAL_CHECK_ODB ?= $(CHECK_RESULTS)/6_final.odb
 
+# Revision B (make own-checks FLOW_VARIANT=revb) is judged with its own
+# constraints and table-port side, and against the base's routed database.
+# Its 4_cts.odb is the base's own copy.
+REVB_CHECK      := $(filter revb,$(FLOW_VARIANT))
+CHECK_SDC       ?= $(if $(REVB_CHECK),eco/func.sdc,constraints/func.sdc)
+TABLE_PORT_SIDE ?= $(if $(REVB_CHECK),east,north)
+BASE_CHECK_ODB  ?= $(if $(REVB_CHECK),build/flow/results/asap7/kyneton_rtw/base/6_final.odb)
+
 FOURSTATE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FOURSTATE_MORE  := $(sort $(wildcard models/*.v)) tb/cells/ICGx1_ASAP7_75t_R.v tests/fourstate/fourstate_tb.sv
 FOURSTATE_FLAGS := -g2012 -s fourstate_tb
 
 OWN_CHECKS      := check-floorplan-final check-clock-tree check-slvt fourstate \
-                   check-clock-tree-fault check-slvt-fault fourstate-fault
+                   check-clock-tree-fault check-slvt-fault fourstate-fault \
+                   $(if $(REVB_CHECK),check-revb-budgets check-revb-budgets-fault check-revb-floorplan-fault)
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -40,7 +49,8 @@ own-checks:
 # database, with its deliberate fault (flow.mk).
 check-floorplan-final:
 	@mkdir -p $(CHECK_DIR)/floorplan
-	@PLACED_ODB=$(FINAL_CHECK_ODB) $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan/final.log 2>&1; \
+	@PLACED_ODB=$(FINAL_CHECK_ODB) TABLE_PORT_SIDE=$(TABLE_PORT_SIDE) BASE_ODB=$(BASE_CHECK_ODB) \
+	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan/final.log 2>&1; \
 	status=$$?; \
 	grep -E '^(ok|FAIL) ' $(CHECK_DIR)/floorplan/final.log; \
 	grep -q '^FLOORPLAN CHECK PASSED' $(CHECK_DIR)/floorplan/final.log && test $$status -eq 0
@@ -56,7 +66,8 @@ check-clock-tree:
 	for odb in $(CLOCK_TREE_ODB); do \
 	  for corner in slow fast; do \
 	    log=$(CHECK_DIR)/clock_tree/$$(basename $$odb .odb)_$$corner.log; \
-	    CLOCK_ODB=$$odb CLOCK_CORNER=$$corner $(CHECK_OPENROAD) scripts/check_clock_tree.tcl > $$log 2>&1 || failed=1; \
+	    CLOCK_ODB=$$odb CLOCK_CORNER=$$corner CLOCK_SDC=$(CHECK_SDC) \
+	      $(CHECK_OPENROAD) scripts/check_clock_tree.tcl > $$log 2>&1 || failed=1; \
 	    sed -n '/^\(database\|no\|unknown\) /,$$p' $$log; \
 	    grep -q '^CLOCK TREE \(PASS\|FAIL\)' $$log || { tail -5 $$log; failed=1; }; \
 	  done; \
@@ -76,6 +87,48 @@ check-clock-tree-fault:
 	sed -n '/^\(database\|no\|unknown\) /,$$p' $(CHECK_DIR)/clock_tree_fault/check.log
 	grep -q '^CLOCK TREE FAIL' $(CHECK_DIR)/clock_tree_fault/check.log
 	grep -q '^latency max .* at u_lookup/g_bank.0..u_bank/u_payload/u_sram/clk$$' $(CHECK_DIR)/clock_tree_fault/check.log
+
+# ============================================================================
+# Revision B
+# ============================================================================
+
+REVB_BUDGET_ODB ?= $(FINAL_CHECK_ODB)
+
+check-revb-budgets:
+	tclsh scripts/check_revb_budgets.tcl -database $(REVB_BUDGET_ODB) -base constraints -revb eco \
+	  -out $(CHECK_DIR)/revb_budgets
+
+# Deliberate fault: a copy of revision B's constraints with the request
+# budget at 545 ps. The check must fail on the request inputs alone.
+REVB_BUDGET_FAULT := $(CHECK_DIR)/revb_budgets_fault
+
+check-revb-budgets-fault:
+	@rm -rf $(REVB_BUDGET_FAULT) && mkdir -p $(REVB_BUDGET_FAULT)/constraints $(REVB_BUDGET_FAULT)/eco
+	cp constraints/func.sdc constraints/shift.sdc $(REVB_BUDGET_FAULT)/constraints/
+	cp eco/shift.sdc $(REVB_BUDGET_FAULT)/eco/
+	sed 's/-max 555 \$$request_inputs/-max 545 $$request_inputs/' eco/func.sdc > $(REVB_BUDGET_FAULT)/eco/func.sdc
+	! cmp -s eco/func.sdc $(REVB_BUDGET_FAULT)/eco/func.sdc
+	! tclsh scripts/check_revb_budgets.tcl -database $(REVB_BUDGET_ODB) -base constraints \
+	  -revb $(REVB_BUDGET_FAULT)/eco -out $(REVB_BUDGET_FAULT)/out > $(REVB_BUDGET_FAULT)/check.log
+	cat $(REVB_BUDGET_FAULT)/check.log
+	grep -q '^REVB BUDGETS FAIL' $(REVB_BUDGET_FAULT)/check.log
+	test "$$(grep -c '^FAIL  func request' $(REVB_BUDGET_FAULT)/check.log)" -eq 5
+	test "$$(grep -c '^FAIL' $(REVB_BUDGET_FAULT)/check.log)" -eq 5
+
+# Deliberate fault: the base's own database judged as revision B, with bank
+# 0's payload SRAM turned (flow/scripts/floorplan_fault.tcl). The check must
+# fail on the table-port side and on the macro against the base.
+REVB_FLOORPLAN_FAULT := $(CHECK_DIR)/revb_floorplan_fault
+
+check-revb-floorplan-fault:
+	@mkdir -p $(REVB_FLOORPLAN_FAULT)
+	FAULT_IN=$(BASE_CHECK_ODB) FAULT_OUT=$(REVB_FLOORPLAN_FAULT)/fault.odb \
+	  $(CHECK_OPENROAD) flow/scripts/floorplan_fault.tcl > $(REVB_FLOORPLAN_FAULT)/build.log 2>&1
+	! PLACED_ODB=$(REVB_FLOORPLAN_FAULT)/fault.odb TABLE_PORT_SIDE=east BASE_ODB=$(BASE_CHECK_ODB) \
+	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(REVB_FLOORPLAN_FAULT)/check.log 2>&1
+	grep -E '^FAIL ' $(REVB_FLOORPLAN_FAULT)/check.log
+	grep -q '^FAIL  pins .*tbl_' $(REVB_FLOORPLAN_FAULT)/check.log
+	grep -q '^FAIL  macros as base .*g_bank.0..u_bank' $(REVB_FLOORPLAN_FAULT)/check.log
 
 # ============================================================================
 # Threshold voltages
