@@ -21,34 +21,30 @@ and their netlists are equivalent. At most 3% of the instances differ.
 2.1 Sides and order
 -------------------
 
-The pins of the base are placed as listed below. Buses are placed with bit 0
-first, in the direction given.
+Each group of pins is placed by the flow's pin placer within the span that
+the floorplan allows it, and the placer orders the pins within the span to
+shorten their wires. Buses are therefore not in bit order, and the order of
+each revision is the one in its LEF abstract. The spans allowed and the spans
+taken in run 9 are listed below, in um from the south-west corner of the die.
 
-==================  ============================  =============================================
-Edge                Span                          Pins, in order
-==================  ============================  =============================================
-West                whole edge, south to north    ``req_valid``, ``req_ready``, ``req_write``,
-                                                  ``req_window``, ``req_tag``, ``req_addr``
-East                southern two thirds (0 to     ``resp_valid``, ``resp_ready``,
-                    75 um), south to north        ``resp_fault``, ``resp_device``,
-                                                  ``resp_tag``, ``resp_addr``
-North               eastern half (85 to 170 um),  ``tbl_req_valid``, ``tbl_req_ready``,
-                    east to west                  ``tbl_req_id``, ``tbl_req_addr``,
-                                                  ``tbl_resp_valid``, ``tbl_resp_ready``,
-                                                  ``tbl_resp_error``, ``tbl_resp_id``,
-                                                  ``tbl_resp_data``
-South               whole edge, west to east      ``scan_in``, ``scan_en``, ``scan_mode``,
-                                                  ``rst_n``, ``clk`` (at the middle),
-                                                  ``scan_out``, ``ring_rst_n``, ``ring_clk``,
-                                                  ``ring_in_valid``, ``ring_in_data``,
-                                                  ``ring_out_valid``, ``ring_out_data``
-==================  ============================  =============================================
+================  ===================  ==========================  ======================
+Pins              Edge                 Allowed span                Run 9
+================  ===================  ==========================  ======================
+``req_*``         west                 1.1 to 77.6                 63.8 to 77.5
+``resp_*``        east                 1.1 to 84.1                 77.5 to 84.0
+``tbl_*``         north                95.0 to 188.9               95.0 to 188.8
+``clk``           south                94.5 to 95.5                94.6
+other             south                10.5 to 179.5, by group     10.5 to 136.0
+================  ===================  ==========================  ======================
 
-In revision B the table-port pins move to the northern third of the east edge
-(75 to 113 um), in the same order from north to south, so that both revisions
-start the table port at the north-east corner. The other pins do not move. Pins
-on the east and west edges are on the horizontal layers M4 and M6, and pins on
-the north and south edges on the vertical layers M5 and M7.
+Revision B moves the 124 table-port pins to the northern third of the east
+edge and keeps every other pin where the base has it. The table-port pins
+keep the base's sequence, read from the north-east corner: the pin that is
+farthest east on the north edge of the base (``tbl_resp_data[56]``) is the
+northernmost on the east edge of revision B, at 125.484 um, and each
+following pin stands 0.288 um further south, down to ``tbl_req_addr[10]`` at
+90.060 um. Pins on the east and west edges are on M4, and pins on the north
+and south edges on M5, each 0.024 um wide and 0.084 um deep.
 
 2.2 Port budgets
 ----------------
@@ -60,9 +56,10 @@ Each port is specified with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load.
 ==================================  =========  ==========
 Ports                               Base       Revision B
 ==================================  =========  ==========
-``req_*``, including ``req_ready``  445 ps     555 ps
-``resp_*``, including               500 ps     600 ps
-``resp_ready``
+``req_*`` inputs                    445 ps     555 ps
+``req_ready``                       445 ps     445 ps
+``resp_*`` outputs                  500 ps     600 ps
+``resp_ready``                      500 ps     500 ps
 ``tbl_*``                           555 ps     555 ps
 ``ring_in_*``, ``ring_out_*``       4 ns       4 ns
 ``scan_*`` (mode ``shift``)         4 ns       4 ns

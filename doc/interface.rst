@@ -61,9 +61,34 @@ Port                   Dir   Width  Clock         Budget      Function
 ``scan_out``           out   16     both          4 ns shift  chain outputs (bit 15 on ``ring_clk``)
 =====================  ====  =====  ============  ==========  ==========================================
 
-In revision B the request inputs and ``req_ready`` have a budget of 555 ps and
-the response outputs and ``resp_ready`` a budget of 600 ps. The other budgets
-are unchanged.
+The budgets above are those of the base. Revision B changes the budgets
+listed below, and every other port keeps the base's. The ready signals keep
+their base budgets in both revisions.
+
+=====================================================  ==========  ==========
+Ports                                                  Base        Revision B
+=====================================================  ==========  ==========
+``req_valid``, ``req_addr``, ``req_window``,           445 ps      555 ps
+``req_tag``, ``req_write``
+``req_ready``                                          445 ps      445 ps
+``resp_valid``, ``resp_tag``, ``resp_addr``,           500 ps      600 ps
+``resp_device``, ``resp_fault``
+``resp_ready``                                         500 ps      500 ps
+=====================================================  ==========  ==========
+
+The pins of both revisions are placed as listed below. Revision B moves only
+the table port. The pin order within each group is given in the Kyneton-RTW
+integration notes.
+
+=================  ==================================  ==================================
+Ports              Base                                Revision B
+=================  ==================================  ==================================
+``req_*``          west edge                           west edge
+``resp_*``         east edge, southern two thirds      east edge, southern two thirds
+``tbl_*``          north edge, eastern half            east edge, northern third
+clocks, resets,    south edge                          south edge
+ring, scan
+=================  ==================================  ==================================
 
 Every input except ``resp_ready`` and ``tbl_req_ready`` is captured in a
 register at its pin, and each output is driven from a register. In mode

@@ -912,14 +912,15 @@ integration notes.
 13.4 Revision B provisions
 --------------------------
 
-Revision B moves the table-port pins to the northern third of the east edge (38
-um) and tightens the request input budget to 555 ps and the response output
-budget to 600 ps. The base provides for it. The response pins already leave the
-northern third free, and the table-port registers in the north-east corner lie
-within about 40 um of both pin places. The 124 table-port pins then stand about
-0.3 um apart, which the M4 and M6 tracks (0.048 and 0.064 um pitch) allow. The
-request and response registers sit at their pins, so the tighter budgets leave
-at least 478 ps inside the block (section 2) and need no logic change.
+The ECO that makes revision B is planned in section 18. Revision B moves the
+table-port pins to the northern third of the east edge (38 um) and tightens the
+request input budget to 555 ps and the response output budget to 600 ps. The
+base provides for it. The response pins already leave the northern third free,
+and the table-port registers in the north-east corner lie within about 40 um of
+both pin places. The 124 table-port pins then stand about 0.3 um apart, which
+the M4 and M6 tracks (0.048 and 0.064 um pitch) allow. The request and response
+registers sit at their pins, so the tighter budgets leave at least 478 ps inside
+the block (section 2) and need no logic change.
 
 14 Clock tree
 =============
@@ -1211,3 +1212,174 @@ tree-size, leaf-length and permission faults are folded into the read error.
 SEC-DED errors, the configuration ring, the crossing, resets and the
 pending-buffer room check are not modelled. Sustained traffic and latency are
 not checked.
+
+18 Revision B
+=============
+
+18.1 Changes
+------------
+
+Revision B is an ECO on the routed base. It changes the items below and
+nothing else. The pins that the table does not name stay where they are.
+
+=================================  ===========================  ===========================
+Item                               Base                         Revision B
+=================================  ===========================  ===========================
+Request inputs (``req_valid``,     445 ps                       555 ps
+``req_addr``, ``req_window``,
+``req_tag``, ``req_write``)
+``req_ready``                      445 ps                       445 ps
+Response outputs (``resp_valid``,  500 ps                       600 ps
+``resp_tag``, ``resp_addr``,
+``resp_device``, ``resp_fault``)
+``resp_ready``                     500 ps                       500 ps
+Table-port pins (124)              eastern half of the north    northern third of the east
+                                   edge, M5                     edge, M4
+=================================  ===========================  ===========================
+
+The constraints of revision B (``eco/func.sdc``, ``eco/shift.sdc``) read the
+base's and replace only the two ``-max`` budgets, so the rest cannot drift.
+Mode ``shift`` is unchanged, since every port has 4 ns there in both
+revisions. The RTL, the base's scripts and its netlist are not changed, so
+the ECO netlist is equivalent to the base netlist.
+
+18.2 Timing of the base under revision B
+----------------------------------------
+
+Run 9's routed database (``6_final.odb`` of the flow of commit 0ca505f) was
+timed with its extracted SPEF by ``make revb-measure``, at SS for setup and at
+FF for hold. For the moved table-port pins, the 124 port nets were timed with
+placement estimates and every other net with the SPEF. The worst slack of each
+port group is listed below, in ps.
+
+==================  =======  ==========  ============  =====  ==========  ============
+Ports               Setup,   Setup,      Setup, B      Hold,  Hold,       Hold, B
+                    base     B budgets   with pins     base   B budgets   with pins
+                                         moved                            moved
+==================  =======  ==========  ============  =====  ==========  ============
+Request inputs      233.4    123.4       123.4         5.1    5.1         5.1
+``req_ready``       384.4    384.4       384.4         108.4  108.4       108.4
+Response outputs    372.9    272.9       272.9         57.5   57.5        57.5
+``resp_ready``      105.1    105.1       105.1         29.3   29.3        29.3
+Table-port inputs   58.5     58.5        -39.0         8.0    8.0         23.3
+Table-port outputs  180.7    180.7       101.7         62.6   62.6        84.0
+==================  =======  ==========  ============  =====  ==========  ============
+
+The tighter budgets break no path. The request and response registers sit at
+their pins, and 123.4 ps and 272.9 ps of setup slack remain. The move of the
+table-port pins breaks one input, ``tbl_resp_valid``, by 39.0 ps at SS. Its
+29 endpoints, the enables of the response data register, fail with a total
+of -741.8 ps. The pin moves from (98.2, 126.6) um to (189.9, 99.6) um, but its
+net still runs to the hold buffer and the port buffer beside the old pin, at
+x = 111 and 124 um on the north edge, and from there down to the gate at
+(125.5, 93.7) um. The outside ``BUFx2`` then drives about 150 um of wire, with
+150 ps of slew at the pin. ``tbl_req_ready`` keeps 36.0 ps, and no other
+table-port path comes within 100 ps of failing. No slew or capacitance limit
+is broken. In mode ``shift`` every port path keeps more than 5 ns of setup
+slack, and hold is as in the base.
+
+18.3 Edits
+----------
+
+The edit script (``eco/revb_edit.tcl``, with the pins in
+``eco/revb_pins.tcl``) finds every object by query and makes two edits:
+
+1. The 124 table-port pins are taken in the base's sequence, read along the
+   north edge from the north-east corner, and placed in that sequence down the
+   east edge from the core's top row. They stand on M4 tracks every 0.288 um
+   (six tracks), from 125.484 um down to 90.060 um, inside the northern third
+   (84.42 um and up), with the shape of the base's M4 pins (0.084 x 0.024 um).
+2. For each table-port net, the chain of buffers and inverters between the pin
+   and the first gate or register (the port buffer and the hold buffers beside
+   it) is found. Where the route through the chain as placed is more than
+   5 um longer than the straight route from the new pin to that logic, the
+   chain's cells are spread evenly over the straight route. Their order along
+   the path is kept.
+
+The ECO stage then legalizes the moved cells with every other cell locked,
+reroutes the nets whose pins moved, and fills. Sizing and added buffers are
+left to the final base's figures, should the moves not suffice there. No
+clock buffer, clock gate, macro or flop is touched, and no cell is added or
+removed, so the flop count and the hit latency of 7 cycles are those of the
+base.
+
+The trial below ran the ECO stage on run 9's database up to, and not
+including, detailed routing (``make revb-trial``): pins placed, cells moved
+and legalized with the others locked, and global routing updated. It
+was then timed as in section 18.2, with the changed nets estimated.
+
+==================  ============  ===========
+Ports               Setup at SS   Hold at FF
+==================  ============  ===========
+Table-port inputs   52.4          21.1
+Table-port outputs  232.4         75.4
+Whole block         7.4           5.1
+==================  ============  ===========
+
+The setup figure of the whole block is the base's own worst path, away from
+the ports, and the hold figure is a request input. The hold buffer and the
+port buffer of ``tbl_resp_valid`` now stand at x = 168.3 and 146.9 um, on the
+way from its pin to the gate, and the input gained 91.4 ps.
+
+18.4 Disturbed instances
+------------------------
+
+At most 3% of the instances may be added or moved. The count below is the
+trial's, against the 73,928 instances of run 9's routed database without fill
+(sign-off counts 70,592 placed cells, without tap cells, which would give
+0.21%).
+
+============================================  =====  ======
+Instances                                     Count  Share
+============================================  =====  ======
+Moved (port and hold buffers, inverters on    148    0.20%
+83 table-port nets)
+Resized                                       0      0
+Added                                         0      0
+Removed                                       0      0
+Total disturbed                               148    0.20%
+============================================  =====  ======
+
+The 37 other connected table-port nets had their cells within 5 um of the
+straight route, and 4 table-port inputs (``tbl_resp_data[59:56]``) are not
+read. Legalization moved no cell by more than 0.8 um. The stage found 272
+nets with changed pins, and 268 of them lost their wires for rerouting. The
+ECO stage's report (``5_4_eco.rpt``) gives the count of the final run.
+
+18.5 Clock tree and moved flops
+-------------------------------
+
+The clock tree is frozen with every clock buffer, clock gate and the clock
+pin. The plan moves no flop. A flop that the final base may need to move
+joins the nearest existing leaf net of its own clock gate or branch: its clock
+pin is reconnected to the leaf buffer of that branch nearest to its new place,
+and no clock buffer is added, moved or resized. Insertion delay (at most
+350 ps) and skew (at most 80 ps) are then measured again at SS. On the trial
+database, with run 9's SPEF, they were 336.4 ps and 74.0 ps, as in the base.
+
+18.6 Frozen items
+-----------------
+
+The items below are held against the base's routed database by the sign-off
+configuration of revision B (``[frozen]``) and by the project's own checks.
+
+=================================  ====================================================
+Item                               Held by
+=================================  ====================================================
+Clock tree (buffers, gates,        sign-off ``frozen`` clock_tree, own clock-tree
+sinks, clock pin)                  check, own floorplan check (clock pin)
+Macro placement                    own floorplan check against the base
+Flop count                         own floorplan check against the base
+Logic (equivalent netlist)         sign-off ``frozen`` logic, ``equiv``
+Ports, other pins and their order  sign-off ``frozen`` ports, pins and pin_order, with
+                                   the table port excepted
+Outline                            sign-off ``frozen`` outline
+Hit latency (7 cycles)             sign-off bench on the unchanged RTL
+Disturbed share (3%)               sign-off goal ``disturbed_pct``
+=================================  ====================================================
+
+The own checks run on revision B with ``make own-checks FLOW_VARIANT=revb``:
+the floorplan and scan targets with the table port on the east edge, the
+clock tree, the SLVT share, the four-state reset simulation, and a check of
+revision B's budgets in its SDC files. ``make scan-flush FLOW_VARIANT=revb``
+flushes every chain of the ECO database.
