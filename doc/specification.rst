@@ -1325,9 +1325,7 @@ way from its pin to the gate, and the input gained 91.4 ps.
 ------------------------
 
 At most 3% of the instances may be added or moved. The count below is the
-trial's, against the 73,928 instances of run 9's routed database without fill
-(sign-off counts 70,592 placed cells, without tap cells, which would give
-0.21%).
+trial's, against the 73,928 instances of run 9's routed database without fill.
 
 ============================================  =====  ======
 Instances                                     Count  Share
@@ -1345,6 +1343,12 @@ straight route, and 4 table-port inputs (``tbl_resp_data[59:56]``) are not
 read. Legalization moved no cell by more than 0.8 um. The stage found 272
 nets with changed pins, and 268 of them lost their wires for rerouting. The
 ECO stage's report (``5_4_eco.rpt``) gives the count of the final run.
+
+The sign-off configuration of revision B counts the disturbed share against
+its own figure of placed cells, which leaves out tap cells. On the trial
+database, ``signoff run --only frozen,placement,goals`` found 148 cells moved
+and none added, resized or removed, a share of 0.21% of 70,592 placed cells,
+and every frozen item unchanged.
 
 18.5 Clock tree and moved flops
 -------------------------------

@@ -12,8 +12,6 @@ source [file join [file dirname [info script]] revb_pins.tcl]
 # Setting                Value
 set least_gain           5.0
 
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-
 # ============================================================================
 # Port cells follow their pins
 # ============================================================================

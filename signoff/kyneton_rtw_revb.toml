@@ -43,8 +43,8 @@ sdc  = ["eco/shift.sdc"]
 [frozen]
 start  = "$base/6_final.odb"
 keep   = ["ports", "clock_tree", "logic", "outline", "pins", "pin_order"]
-except = [{ name = "tbl_*", reason = "revision B moves the table port to the northern third of the east edge" }]
-reason = "revision B is an ECO on the routed base"
+except = ["tbl_*"]
+reason = "tbl_*: revision B moves the table port's pins to the northern third of the east edge"
 
 # ----------------------------------------------------------------------------
 # Goals
