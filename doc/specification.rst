@@ -1348,7 +1348,9 @@ The sign-off configuration of revision B counts the disturbed share against
 its own figure of placed cells, which leaves out tap cells. On the trial
 database, ``signoff run --only frozen,placement,goals`` found 148 cells moved
 and none added, resized or removed, a share of 0.21% of 70,592 placed cells,
-and every frozen item unchanged.
+and every frozen item unchanged. Its ``sdc``, ``exceptions`` and
+``constrained`` checks passed there with revision B's constraints, which
+read the base's exceptions through the sourced file.
 
 18.5 Clock tree and moved flops
 -------------------------------
