@@ -951,8 +951,13 @@ The tree of ``clk`` is built in five steps:
    are split among the clones by location (k-means), so that each clone drives
    one compact group. A walker's gate clocks 235 registers over about
    140 x 60 um and gets two clones. The SRAM clock pins are taken off the net.
-2. The tree builder builds the tree from BUFx12 (LVT) with leaf clusters of up
-   to 30 registers within 60 um, with clock wires estimated at M5's values.
+2. Every clock gate and clone is made an ICGx3 (LVT). The RTL's ICGx1 (RVT)
+   took 30 to 50 ps to drive the first buffer of its subtree, and the gated
+   registers then arrived last. The tree builder builds the tree from BUFx12
+   (LVT) with leaf clusters of up to 24 registers within 40 um, with clock
+   wires estimated at M5's values. Leaves of 30 registers within 60 um gave
+   62.5 ps of clock slew at TT on the far pins of one leaf in run 9, above
+   the 60 ps limit.
 3. The buffers that the clock port drives are moved to the core edge beside
    the port. The builder places them at the middle of their sinks, about
    50 um north, and the port's driver then takes about 100 ps to their
@@ -960,7 +965,7 @@ The tree of ``clk`` is built in five steps:
 4. The builder pads branches with delay buffers to balance the gates' subtrees
    against the ungated tree, from its own estimate of their delay. The flow
    removes such a buffer from the path to the latest register while the
-   latest arrival falls and the skew stays within 80 ps or does not grow.
+   latest arrival falls and the skew stays within 55 ps or does not grow.
 5. Each SRAM gets its own BUFx24, hung on the ungated tree's leaf net nearest
    its clock pins or on the net above that leaf, either beside the net's
    driver or in the channel in front of the pins, whichever the timer finds
@@ -970,6 +975,32 @@ The tree of ``clk`` is built in five steps:
 Insertion delay and skew are measured by the project's own script at the slow
 corner, from the clock edge at the port through the SDC's BUFx2 driver to every
 register and SRAM clock pin, with the SDC's 5% late derate.
+
+The flow aims below the limits by the margins below. Each is derived from a
+measured figure, and the run that gave it is named.
+
+================  ==========  ================================================
+Quantity          Flow aim    Reason
+================  ==========  ================================================
+Skew              55 ps       set at the tree (placement estimate). Skew grew
+                              by 8.6 ps from that estimate to the routed tree
+                              in run 9, and revision B hangs moved flops on
+                              existing leaves, which takes up to one leaf's
+                              spread of arrivals. The routed tree must stay at
+                              or below 70 ps, 10 ps under the limit.
+Insertion delay   350 ps      no margin of its own. Run 9 lost 6.4 ps from
+                              the tree's estimate to the routed tree.
+Clock slew        60 ps       leaves of at most 24 registers within 40 um
+                              (step 2), about 12 ps under the limit at TT
+                              when judged at global routing.
+Hold              +15 ps      repair target at the tree and at global
+                              routing. Run 9 repaired to 15 ps and signed off
+                              at +7.2 ps, so extraction took about 8 ps. The
+                              rest is kept for the top level, which times
+                              the block flat with its own clock balance.
+Setup             +40 ps      repair target at global routing. Run 9 went
+                              from +38.9 ps there to +7.4 ps at sign-off.
+================  ==========  ================================================
 
 15 Power grid
 =============

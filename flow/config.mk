@@ -102,10 +102,14 @@ export POST_CTS_TCL           = $(HOOK_DIR)/cts_repair.tcl
 # enables 24 ps short at the slow corner, and repair did not mend them.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 
-# Leaf buffers of up to 30 registers within 60 um, one level fewer than the
-# builder's own clusters on the register tree
-export CTS_CLUSTER_SIZE       = 30
-export CTS_CLUSTER_DIAMETER   = 60
+# Leaf buffers of up to 24 registers within 40 um. Clusters of 30 within
+# 60 um left a leaf of 30 registers over 31 x 37 um in run 9, whose far pins
+# saw 62.5 ps of clock slew at TT after routing (limit 60). Trials from run
+# 9's placement gave a slowest clock pin of 64.4 ps (30 within 40 um) and
+# 55.5 ps (24 within 40 um) at SS with global-route parasitics, where run 9's
+# routed worst read 69.9 ps.
+export CTS_CLUSTER_SIZE       = 24
+export CTS_CLUSTER_DIAMETER   = 40
 
 # Repair runs in the POST hook, once the SDC has been read again with the tree
 export SKIP_CTS_REPAIR_TIMING = 1
