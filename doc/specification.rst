@@ -1140,26 +1140,32 @@ cells must stay at or below 32% of all cells.
 16.1 RTL freeze
 ---------------
 
-The RTL is frozen at the content of commit c3d0697. The files under ``rtl/`` have
-not changed since that commit. The frozen RTL gives the counts below
-(synthesis and floorplan of the full pass recorded in the runs table).
+The RTL was frozen at the content of commit c3d0697 and has changed once
+since, in commit 1d8313d, for a reason from a report. The floorplan's
+dead-logic removal took out four flops of the table port
+(``response_data[56]`` to ``[59]``) in every run up to run 9, because every
+entry format ignores bits 59:56 (interface specification, section 4.2), so
+those registers served nothing. The table port no longer registers them. The
+RTL gives the counts below (synthesis and floorplan of run 11, coverage from
+sign-off's coverage check on the same RTL).
 
 ==========================  ================
 Count                       ``ENTRIES`` = 16
 ==========================  ================
-Cells after synthesis       63,290
-Flops after synthesis       10,243
+Cells after synthesis       63,200
+Flops after synthesis       10,239
 Flops after the floorplan   10,239
-Cell area, scan flops       8,955.4 um2
+Cell area, scan flops       8,950 um2
 SRAM area                   2,660.0 um2
-Line coverage               99.2%
-Branch coverage             97.7%
+Line coverage               864 of 869
+Branch coverage             427 of 436
 ==========================  ================
 
-The floorplan step's dead-logic removal takes out four flops whose outputs
-nothing reads, and the remaining 10,239 are scanned. The outline of section
-13.1 and the chain lengths of section 12 follow from these counts. A later change to the RTL needs a reason from a report, a review
-or a failing test, and is recorded with that reason.
+Every flop is scanned. The outline of section 13.1, computed from the
+frozen RTL's 8,955.4 um2, comes out the same to the row and the site with
+8,950 um2, and the chain lengths of section 12 follow from the flop count.
+A later change to the RTL needs a reason from a report, a review or a
+failing test, and is recorded with that reason.
 
 17 Model checking
 =================
