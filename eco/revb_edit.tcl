@@ -7,6 +7,13 @@
 # database loaded and its fill removed. The stage legalizes the cells that
 # this script moves, reroutes their nets and counts them.
 
+# Base pin places, for the distances reported below
+set base_pins [dict create]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set box [$bterm getBBox]
+  dict set base_pins [$bterm getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 source [file join [file dirname [info script]] revb_pins.tcl]
 
 # Setting                Value
@@ -18,8 +25,8 @@ set least_gain           5.0
 
 # The port buffer and the hold buffers beside it were placed at the old pin.
 # Each such chain of single-sink buffers and inverters is spread evenly over
-# the straight route from the new pin to the logic it serves, which removes
-# the detour over the north edge.
+# the straight route from the new pin to its target, which removes the
+# detour over the north edge.
 proc repeater {inst} {
   regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
 }
@@ -40,7 +47,13 @@ proc mean_place {iterms} {
   list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
 }
 
-# Chain cells from the pin inwards, and the place of the logic beyond them
+# Chain cells from the pin inwards, and the target beyond them. An input's
+# chain stops at the first net with more than one sink, or at a sink that is
+# not a buffer or inverter, and its target is the centroid of that net's
+# sinks. A port buffer that drives a fanout tree (tbl_req_ready) thus moves
+# towards the middle of the tree's first level. An output's chain stops at
+# the first driver that is not a single-load buffer or inverter, which is
+# its target.
 proc port_chain {bterm} {
   set chain {}
   set net [$bterm getNet]
@@ -88,13 +101,17 @@ proc manhattan {a b} {
 set moved_chains 0
 set moved_cells  0
 set kept_chains  0
+set distances    {}
 foreach entry $table_pins {
   set bterm [$block findBTerm [lindex $entry 0]]
   set found [port_chain $bterm]
-  if {![llength $found] || ![llength [lindex $found 0]]} continue
+  if {![llength $found]} continue
   lassign $found chain logic
   set box [$bterm getBBox]
   set pin [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  lappend distances [list [lindex $entry 0] [manhattan [dict get $base_pins [lindex $entry 0]] $logic] \
+                       [manhattan $pin $logic]]
+  if {![llength $chain]} continue
 
   # Route length through the chain as placed, against the straight route
   set length 0
@@ -122,3 +139,11 @@ foreach entry $table_pins {
   incr moved_chains
 }
 puts "revb: $moved_cells port cells moved on $moved_chains table-port nets, $kept_chains chains left in place"
+
+# Pin to target, along x and y, for the base's and the new pin places
+foreach column {1 2} label {base "revision B"} {
+  set sorted [lsort -real -index $column $distances]
+  puts [format "revb: %s pins to their targets, %.1f to %.1f um (median %.1f, %s farthest)" $label \
+          [expr {[lindex $sorted 0 $column] / double($dbu)}] [expr {[lindex $sorted end $column] / double($dbu)}] \
+          [expr {[lindex $sorted [expr {[llength $sorted] / 2}] $column] / double($dbu)}] [lindex $sorted end 0]]
+}

@@ -3,18 +3,59 @@
 # ECO stage stopped before detailed routing
 # ----------------------------------------------------------------------------
 
-# Runs the ECO stage as it stands up to detailed routing, then writes the
-# database and the cells that the edits disturbed, and stops. The stage's
-# detailed_route call is the stop.
+# Runs the ECO stage as it stands up to detailed routing, places fill as the
+# stage does, then counts the disturbed instances, writes the database and
+# stops. The stage's detailed_route call is the stop.
+
+# Fill (decaps included) and taps carry no logic and are left out of both
+# the count and its denominator, as in sign-off's placed cells.
+proc counted {inst} {
+  expr {[[$inst getMaster] getType] ni {CORE_SPACER CORE_WELLTAP}}
+}
+
+proc fill_state {block} {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+  }
+  return $state
+}
+
+# The base's fill, as the stage removes it
+rename remove_fillers base_remove_fillers
+
+proc remove_fillers {args} {
+  set ::base_fill [fill_state [ord::get_db_block]]
+  base_remove_fillers {*}$args
+}
+
 rename detailed_route {}
 
 proc detailed_route {args} {
-  upvar #0 instances_before before block block changed changed
+  upvar #0 instances_before before block block changed changed base_fill base_fill
+
+  # Fill step
+  filler_placement $::env(FILL_CELLS)
+  set fill [fill_state $block]
+  set fill_kept 0
+  dict for {name state} $fill {
+    if {[dict exists $base_fill $name] && [dict get $base_fill $name] eq $state} {
+      incr fill_kept
+    }
+  }
+  puts [format "revb trial: fill     %d in the base, %d after the refill, %d of them unchanged" \
+          [dict size $base_fill] [dict size $fill] $fill_kept]
+
+  # Disturbed instances after the fill step
   set counts    [dict create added 0 resized 0 moved 0 removed 0]
   set disturbed [dict create]
   set after     [dict create]
+  set total     0
   set report [open $::env(ECO_TRIAL_REPORT) w]
   foreach inst [$block getInsts] {
+    if {![counted $inst]} continue
     set name [$inst getName]
     dict set after $name 1
     if {![dict exists $before $name]} {
@@ -35,7 +76,14 @@ proc detailed_route {args} {
       puts $report "moved $name"
     }
   }
+  set taps 0
   dict for {name state} $before {
+    set master [[ord::get_db] findMaster [lindex $state 0]]
+    if {[$master getType] eq "CORE_WELLTAP"} {
+      incr taps
+      continue
+    }
+    incr total
     if {![dict exists $after $name]} {
       dict incr counts removed
       dict set disturbed $name 1
@@ -47,12 +95,11 @@ proc detailed_route {args} {
   }
   close $report
 
-  set total [dict size $before]
   dict for {kind count} $counts {
     puts [format "revb trial: %-8s %5d" $kind $count]
   }
-  puts [format "revb trial: %d of %d instances disturbed (%.2f%%), fill left out" \
-          [dict size $disturbed] $total [expr {100.0 * [dict size $disturbed] / $total}]]
+  puts [format "revb trial: %d of %d placed cells disturbed (%.2f%%), fill and %d taps left out of both" \
+          [dict size $disturbed] $total [expr {100.0 * [dict size $disturbed] / $total}] $taps]
   write_db $::env(ECO_TRIAL_ODB)
   exit 0
 }
