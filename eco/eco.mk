@@ -8,10 +8,15 @@ REVB_RESULTS   := $(FLOW_WORK)/results/asap7/kyneton_rtw/$(REVB_VARIANT)
 REVB_WORK      := build/eco
 REVB_THREADS   := 4
 
-# The base's routed database and its parasitics. Another routed database
-# can stand in for a trial (REVB_BASE_ODB=... REVB_BASE_SPEF=...).
-REVB_BASE_ODB  ?= $(FINAL_ODB)
-REVB_BASE_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+# The base's routed database and its parasitics, whatever variant is being
+# built. Another routed database can stand in for a trial (REVB_BASE_ODB=...
+# REVB_BASE_SPEF=...). Timing takes a SPEF for each corner, sign-off's own
+# extraction where one is given.
+REVB_BASE      := $(FLOW_WORK)/results/asap7/kyneton_rtw/base
+REVB_BASE_ODB  ?= $(REVB_BASE)/6_final.odb
+REVB_BASE_SPEF ?= $(REVB_BASE)/6_final.spef
+REVB_SPEF_SLOW ?= $(REVB_BASE_SPEF)
+REVB_SPEF_FAST ?= $(REVB_BASE_SPEF)
 ECO_STAGE_TCL  ?= flow/scripts/eco_route.tcl
 
 REVB_EDIT      := eco/revb_edit.tcl eco/revb_pins.tcl
@@ -26,16 +31,21 @@ REVB_SDC       := eco/func.sdc eco/shift.sdc
 # The ECO stage runs the edit script on the base's final database in a
 # variant of its own, reroutes what changed, and makes the final stage and
 # the GDS from it. Its report (5_4_eco.rpt) counts the disturbed instances.
+# The trial and the port timing run on the same final base first, so that
+# the figures the ECO is judged by are the base's own.
 revb: $(FLOW_STAMPS)/final.done
+	$(MAKE) --no-print-directory revb-trial revb-measure
 	$(MAKE) --no-print-directory eco FLOW_VARIANT=$(REVB_VARIANT) FROM=$(FLOW_VARIANT) \
 	  ECO_EDIT_TCL=eco/revb_edit.tcl ECO_SDC=$(CURDIR)/eco/func.sdc ECO_THREADS=$(REVB_THREADS)
 
 # The same stage stopped where detailed routing would start (eco/trial.tcl),
 # on a copy of a routed database: pins placed, cells moved and legalized,
-# global routing updated, disturbed instances listed.
+# global routing updated, fill placed, disturbed instances listed.
 revb-trial:
 	@mkdir -p $(REVB_WORK)/trial
-	ECO_INPUT_ODB=$(abspath $(REVB_BASE_ODB)) ECO_SDC=$(CURDIR)/eco/func.sdc ECO_SPEF=$(abspath $(REVB_BASE_SPEF)) \
+	test -s $(REVB_BASE_ODB) -a -s $(REVB_SPEF_SLOW) -a -s $(REVB_SPEF_FAST)
+	ECO_INPUT_ODB=$(abspath $(REVB_BASE_ODB)) ECO_SDC=$(CURDIR)/eco/func.sdc \
+	  ECO_SPEF_SLOW=$(abspath $(REVB_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(REVB_SPEF_FAST)) \
 	  ECO_EDIT_TCL=$(CURDIR)/eco/revb_edit.tcl ECO_THREADS=$(REVB_THREADS) ECO_STAGE_TCL=$(abspath $(ECO_STAGE_TCL)) \
 	  ECO_TRIAL_ODB=$(CURDIR)/$(REVB_WORK)/trial/trial.odb ECO_TRIAL_REPORT=$(CURDIR)/$(REVB_WORK)/trial/disturbed.txt \
 	  $(ORFS) FLOW_VARIANT=revb_trial NUM_CORES=$(REVB_THREADS) run RUN_SCRIPT=$(CURDIR)/eco/trial.tcl \
@@ -51,14 +61,17 @@ revb-trial:
 # constraints, with the table-port pins moved alone, and the trial's
 # database, each at the slow and the fast corner. Nets that a move changed
 # are timed with placement estimates.
-REVB_MEASURE = MEASURE_ODB=$(abspath $(2)) MEASURE_SDC=$(1) MEASURE_SPEF=$(abspath $(REVB_BASE_SPEF)) \
-               MEASURE_WORK=$(REVB_WORK)/measure $(3) \
+REVB_MEASURE = MEASURE_ODB=$(abspath $(2)) MEASURE_SDC=$(1) MEASURE_WORK=$(REVB_WORK)/measure $(3) \
                openroad -no_init -no_splash -threads 1 -exit eco/measure.tcl
 
 revb-measure:
+	@test -s $(REVB_WORK)/trial/trial.odb || { echo "no trial database: run make revb-trial first"; exit 1; }
 	@mkdir -p $(REVB_WORK)/measure
+	@rm -f $(REVB_WORK)/measure/*.log
 	@grep '^net ' $(REVB_WORK)/trial/disturbed.txt | cut -d' ' -f2- > $(REVB_WORK)/measure/trial_nets.txt
 	@for corner in slow fast; do \
+	  if [ $$corner = slow ]; then spef=$(abspath $(REVB_SPEF_SLOW)); else spef=$(abspath $(REVB_SPEF_FAST)); fi; \
+	  export MEASURE_SPEF=$$spef; \
 	  $(call REVB_MEASURE,constraints/func.sdc,$(REVB_BASE_ODB),MEASURE_CORNER=$$corner) \
 	    > $(REVB_WORK)/measure/base_func_$$corner.log 2>&1 & \
 	  $(call REVB_MEASURE,eco/func.sdc,$(REVB_BASE_ODB),MEASURE_CORNER=$$corner) \
@@ -75,6 +88,15 @@ revb-measure:
 	  wait; \
 	done
 	@for log in $(REVB_WORK)/measure/*.log; do \
-	  echo "== $$(basename $$log .log)"; sed -n '/^group/,/^slew/p' $$log; \
+	  echo "== $$(basename $$log .log)"; sed -n '/^corner/,/^slew/{/^result/!p}' $$log; \
 	  grep -q '^slew violations' $$log || { echo "no result in $$log"; exit 1; }; \
+	done
+	@for run in base_func revb_func pins_func revb_shift trial_func trial_shift; do \
+	  echo "== $$run, worst slack in ps"; \
+	  cat $(REVB_WORK)/measure/$${run}_slow.log $(REVB_WORK)/measure/$${run}_fast.log | awk -F'|' \
+	    '/^result/ { key = $$3; if (!(key in seen)) { seen[key] = 1; order[++count] = key } \
+	                 value[key, $$2, "setup"] = $$4; value[key, $$2, "hold"] = $$5 } \
+	     END { printf "%-18s %9s %9s %9s\n", "group", "setup SS", "hold SS", "hold FF"; \
+	           for (i = 1; i <= count; i++) { key = order[i]; \
+	             printf "%-18s %9s %9s %9s\n", key, value[key, "SS", "setup"], value[key, "SS", "hold"], value[key, "FF", "hold"] } }'; \
 	done

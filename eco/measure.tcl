@@ -7,6 +7,12 @@
 #        MEASURE_SPEF=file [MEASURE_EDIT=script] [MEASURE_ESTIMATED=net list]
 #        openroad -no_init -exit eco/measure.tcl
 
+# One corner a session, as in sign-off. The SDC gives sign-off's derates,
+# uncertainty and port environment. MEASURE_SPEF should be sign-off's own
+# extraction of the database at that corner where one exists. Sign-off reads
+# its own copy of the sequential cells' Liberty, and on run 9 it found no
+# hold slack at FF below 7.2 ps where this script reads 5.1 ps at req_addr.
+
 # MEASURE_EDIT is applied to the database first. The nets of every pin and
 # cell that it moves, and the nets named in MEASURE_ESTIMATED (one a line),
 # take placement estimates, and every other net the SPEF, so that a moved
@@ -150,6 +156,9 @@ proc worst {ports property} {
   return [list $value $where]
 }
 
+puts "corner $corner, parasitics [file tail $spef]"
+set results {}
+set worst_ports {}
 puts [format "%-18s %10s  %-22s %10s  %-22s" group setup_ps "" hold_ps ""]
 dict for {group names} $groups {
   # Unread inputs have an arrival but no endpoint, so they are left out
@@ -163,10 +172,26 @@ dict for {group names} $groups {
   lassign [worst $ports slack_max] setup setup_port
   lassign [worst $ports slack_min] hold hold_port
   puts [format "%-18s %10.1f  %-22s %10.1f  %-22s" $group $setup $setup_port $hold $hold_port]
+  lappend results [format "result|%s|%s|%.1f|%.1f" $corner $group $setup $hold]
+  foreach port $ports {
+    if {[get_full_name $port] eq $setup_port} {
+      lappend worst_ports $port
+    }
+  }
 }
+puts [join $results \n]
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 puts "setup violations [sta::endpoint_violation_count max], hold violations [sta::endpoint_violation_count min]"
 puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+
+# Worst setup path of each group, with its clock paths and their derates
+foreach port $worst_ports {
+  if {[get_property $port direction] eq "input"} {
+    report_checks -path_delay max -from $port -format full_clock_expanded -digits 1
+  } else {
+    report_checks -path_delay max -to $port -format full_clock_expanded -digits 1
+  }
+}
