@@ -40,6 +40,12 @@ sdc  = ["eco/shift.sdc"]
 # size or add buffers. Ports, the clock tree with every clock buffer, gate
 # and sink, the logic and the outline stay as in the base's routed database,
 # and so do every other pin's shape, edge and order.
+# A flop that the ECO moves to another clock leaf changes the sinks of two
+# leaf nets, which clock_tree reports. Each such flop is added to except by
+# the name that the failure prints, and the reason names it with its old and
+# new leaf buffer, so that clock_tree still holds every clock buffer, gate
+# and the clock pin, and any other sink change fails. No flop is listed while
+# none is moved, since an except that matches no change fails too.
 [frozen]
 start  = "$base/6_final.odb"
 keep   = ["ports", "clock_tree", "logic", "outline", "pins", "pin_order"]
