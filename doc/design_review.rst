@@ -373,3 +373,136 @@ drew again unchanged.
 The mutant check of commit c08d18f, with the twelve runs, caught 28 of the 30
 mutants drawn over all modules (one more proved equivalent and one set aside)
 and 19 of the 20 in control logic. Mutants 14, 16 and 97 are its survivors.
+
+5 Revision B plan review
+========================
+
+The revision B plan (Kyneton-RTW specification, section 18) was reviewed
+against the statement of work and the specification, in the same way as the
+architecture. The eight cases found are listed below with the fix taken. The
+figures of the failing cases are those of run 9, on which the plan was
+drawn up. The base is being rebuilt with the clock leaves, gate sizes and
+scan order of sections 12 and 14, so each fix is judged again on the final
+base (section 18.7), and a finding whose covering run has not happened stays
+open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 22 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - 23
+     - A flop moved to another clock leaf. Section 14 kept 10 ps of skew
+       for such a move, but run 9's routed tree measured 74.0 ps, 6 ps
+       under the 80 ps limit. The rule checked neither leaf size, clock
+       slew nor hold, and a shift of the flop's clock arrival by about
+       6 ps fails hold on a request input with 5.1 ps at FF.
+     - medium
+     - Moved-flop rule: a leaf of at most 24 registers within 40 um, routed
+       skew at most 80 ps, an arrival shift below the flop's smallest hold
+       slack at SS and FF, then hold, setup, clock slew, insertion delay
+       and skew measured again. The 70 ps aim stays the base's. Where the
+       base misses it, revision B moves no flop.
+     - Own check ``make check-clock-tree FLOW_VARIANT=revb``, sign-off
+       ``slack`` and ``clocks`` on revision B. Not yet run.
+     - open
+   * - 24
+     - The same move fails the plan's own frozen check. Reconnecting the
+       flop's clock pin changes the sinks of two leaf nets, and its scan
+       neighbours stay on the old leaf, so both its scan steps cross leaves
+       that differ by up to 74 ps with no hold buffer allowed.
+     - medium
+     - ``[frozen]`` clock_tree keeps every clock buffer, gate and the clock
+       pin, and a moved flop is excepted by name with its reason. The flop
+       keeps its scan position, and hold buffers on its two scan steps
+       count in the 3%. A re-stitch would change scan connections that
+       frozen logic holds, where added buffers are allowed.
+     - Sign-off ``frozen`` and ``slack`` on revision B, ``make scan-flush
+       FLOW_VARIANT=revb``. Not yet run.
+     - open
+   * - 25
+     - Fill is not counted. Each moved cell lands on sites that fill
+       occupies, a global refill could change tens of thousands of fill
+       cells against a cap of 2,217, and the plan gave two denominators
+       (73,928 instances, 70,592 placed cells) and two shares (0.20%,
+       0.21%).
+     - medium
+     - Fill (decaps included) and taps are left out of the count and of the
+       denominator, as in sign-off's placed cells. One share, counted after
+       the fill step. The ECO stage refills the whole core, so fill stays
+       out of the count, and the trial reports how much of it changed.
+     - ``make revb-trial`` on run 9: 148 of 70,592 placed cells (0.21%) after
+       the refill, which kept 90,890 of the base's 91,679 fill cells. Sign-off
+       ``frozen`` and goal ``disturbed_pct`` on that trial database: 148 moved,
+       0.21%. The same goal on revision B is not yet run.
+     - open
+   * - 26
+     - Every ECO figure (-39.0 and 52.4 ps on the table port, 148 cells,
+       336.4 and 74.0 ps on the clock) is run 9's, but the base changed
+       after run 9 (leaves of 24 registers within 40 um, scan re-cut by
+       leaf). The fallback of sizing and added buffers had no order and no
+       limit.
+     - medium
+     - Run 9's figures are marked as trial figures. ``make revb`` runs the
+       trial and the port timing on the final base and its extraction
+       first. Pass criteria and an ordered fallback of at most 250 cells
+       are stated (section 18.7).
+     - ``make revb-trial`` and ``make revb-measure`` on the final base. Not
+       yet run, since the base is still being rebuilt.
+     - open
+   * - 27
+     - ``req_ready`` and ``resp_ready`` keep 445 ps and 500 ps without a
+       stated reason. If the top level applied 600 ps to the whole response
+       port, ``resp_ready`` would fall from 105.1 ps to 5.1 ps of setup
+       slack at SS.
+     - medium
+     - The revision B request fixes the new budgets for the request inputs
+       and the response outputs only, so the ready signals keep the base's.
+       The slack of ``resp_ready`` at 600 ps is given to the top level in
+       the integration notes.
+     - Own check ``make check-revb-budgets`` and its deliberate fault.
+     - passed on run 9's constraints (``make check-revb-budgets``)
+   * - 28
+     - Buffer spreading on a branching net. ``tbl_req_ready`` loads about 53
+       flops and ``tbl_resp_valid`` 29 endpoints, so "the first gate or
+       register" names no single target.
+     - low
+     - The chain stops at the first net with more than one sink, or at a
+       sink that is not a buffer or inverter. Its target is the centroid of
+       that net's sinks (for an output, the first driver that is not a
+       single-load buffer).
+     - ``make revb-trial`` on run 9: 148 cells moved on 83 nets, and
+       ``tbl_resp_valid`` went from -39.0 to +52.4 ps of setup slack at SS.
+     - fixed, passed on run 9's trial
+   * - 29
+     - Floorplan figures. On a die of 189.972 x 126.630 um the northern third
+       of the east edge is 42.2 um, the southern two thirds 84.4 um and the
+       eastern half of the north edge 95.0 um. The pins stand 0.288 um apart
+       over 35.4 um, on M4 alone. ``tbl_resp_valid``'s gate lies 60.2 um from
+       its old pin and 70.3 um from its new one, so the registers are not
+       within 40 um of both pin places.
+     - low
+     - Figures corrected in sections 13.3 and 13.4. Section 2 and the
+       integration notes state that revision B's table port is not
+       registered at its pins, with the distances.
+     - ``make revb-trial`` on run 9 (distances), own floorplan check
+       ``make check-floorplan-final FLOW_VARIANT=revb``, not yet run.
+     - fixed in the documents, floorplan check open
+   * - 30
+     - The measurement is not sign-off's. ``make revb-measure`` read 5.1 ps of
+       hold at a request input where sign-off read 7.2 ps, hold was shown at
+       FF alone, and the inside-block time of section 2 left out 5% OCV and
+       the register's offset from the mean arrival.
+     - low
+     - ``make revb-measure`` takes sign-off's extraction, one corner a
+       session, and shows hold at SS and FF. The section 2 table subtracts
+       OCV and the offset.
+     - ``make revb-measure`` on run 9: hold of the request inputs 27.0 ps at SS
+       and 5.1 ps at FF. Sign-off's own run on the same database found no hold
+       below 7.2 ps at FF, and the difference is not yet traced.
+     - open

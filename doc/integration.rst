@@ -65,11 +65,25 @@ Ports                               Base       Revision B
 ``scan_*`` (mode ``shift``)         4 ns       4 ns
 ==================================  =========  ==========
 
+The revision B request sets the new budgets for the request inputs and the
+response outputs alone, so ``req_ready`` and ``resp_ready`` keep the base's
+445 ps and 500 ps in both revisions. Both take the same longer top-level route
+as their port groups. On run 9's database, ``resp_ready`` had 105.1 ps of
+setup slack at SS against 500 ps, and would keep 5.1 ps against 600 ps,
+below the block's own 40 ps setup margin. A larger budget for it therefore
+needs a change to the block.
+
 Every output comes from a register, and every input except ``resp_ready`` and
-``tbl_req_ready`` goes to a register at its pin. These two ready inputs advance
-the response queue head and the table request register in the same cycle, and
+``tbl_req_ready`` goes to a register. These two ready inputs advance the
+response queue head and the table request register in the same cycle, and
 they are timed within the same budgets. No path runs through the block from an
-input pin to an output pin.
+input pin to an output pin. Revision B's table port is not registered at its
+pins, because its registers stay in the north-east corner when its pins move
+to the east edge. On run 9's trial, its pins lay 44.9 to 126.7 um (median
+76.7 um) from the first logic beyond their buffers, against 13.5 to 108.7 um
+(median 32.5 um) at the base's pin places, measured along x and y. The table
+port keeps its 555 ps budget, and its worst setup slack on that trial was
+52.4 ps at SS.
 
 3 Clocks
 ========

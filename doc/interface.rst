@@ -91,7 +91,9 @@ ring, scan
 =================  ==================================  ==================================
 
 Every input except ``resp_ready`` and ``tbl_req_ready`` is captured in a
-register at its pin, and each output is driven from a register. In mode
+register at its pin, and each output is driven from a register. In revision
+B the table-port registers are not at their pins (Kyneton-RTW integration
+notes, section 2.2). In mode
 ``shift`` all ports have a budget of 4 ns against their 10 ns clock.
 
 3 Requests and responses

@@ -63,22 +63,38 @@ output pin. All ports are specified with a ``BUFx2_ASAP7_75t_R`` driver and a 5
 fF load. The ports, registers and ordering rules are specified in full in the
 Kyneton-RTW interface specification.
 
+Revision B's table port is not registered at its pins. Its pins move to the
+northern third of the east edge (section 18), and its registers stay in the
+north-east corner. On run 9's trial the table-port pins lay 44.9 to 126.7 um
+(median 76.7 um) from the first logic beyond their buffers, against 13.5 to
+108.7 um (median 32.5 um) at the base's pin places, measured along x and y.
+
 Because the request and response registers sit at their pins, the time left
-inside the block for a port path is the period less the budget and the setup
-uncertainty. The table below gives it for the base and for revision B.
+inside the block for a port path is the period less the budget, the setup
+uncertainty and a clock term. For an input, the clock term is the late
+arrival at the reference register of the budget (the mean arrival) less the
+early arrival at the capturing register. For an output, it is the late
+arrival at the launching register less the arrival at the reference. It holds
+the 5% OCV derate and the port register's offset from the mean arrival. The
+table below gives it from the worst setup path of each group on run 9 at SS,
+with sign-off's extraction (``make revb-measure``).
 
-=====================  ==========  =========  ===========  ==============
-Path                   Revision    Budget     Uncertainty  Inside block
-=====================  ==========  =========  ===========  ==============
-Request input          base        445 ps     33 ps        633 ps
-Response output        base        500 ps     33 ps        578 ps
-Table port             base        555 ps     33 ps        523 ps
-Request input          B           555 ps     33 ps        523 ps
-Response output        B           600 ps     33 ps        478 ps
-=====================  ==========  =========  ===========  ==============
+=====================  ==========  =========  ===========  ==========  ==============
+Path                   Revision    Budget     Uncertainty  Clock term  Inside block
+=====================  ==========  =========  ===========  ==========  ==============
+Request input          base        445 ps     33 ps        40.9 ps     592.1 ps
+Response output        base        500 ps     33 ps        5.3 ps      572.7 ps
+Table-port input       base        555 ps     33 ps        41.1 ps     481.9 ps
+Table-port output      base        555 ps     33 ps        -6.0 ps     529.0 ps
+Request input          B           555 ps     33 ps        40.9 ps     482.1 ps
+Response output        B           600 ps     33 ps        5.3 ps      472.7 ps
+=====================  ==========  =========  ===========  ==========  ==============
 
-A pin-to-register path through a port buffer takes well under 478 ps, so
-revision B needs no logic change.
+At the limits of section 14 (350 ps of insertion delay, derated by 5% on each
+of the two clock paths), the derates alone can take up to 35 ps, which would
+leave a revision B response output 443 ps before its register's offset from
+the mean arrival. A pin-to-register path through a port buffer takes well
+under that, so revision B needs no logic change.
 
 3 Clocks, modes and resets
 ==========================
@@ -915,8 +931,8 @@ the response datapath 18.10 um wide.
 ---------
 
 Request pins are on the west edge. Response pins take only the southern two
-thirds of the east edge (75 um), next to the queue. Table-port pins take the
-eastern half of the north edge (85 um), next to the table-port registers. Ring,
+thirds of the east edge (84.4 um), next to the queue. Table-port pins take the
+eastern half of the north edge (95.0 um), next to the table-port registers. Ring,
 clock, reset and scan pins are on the south edge, with ``clk`` at its middle and
 the ring pins near the ring node. The pin order is given in the Kyneton-RTW
 integration notes.
@@ -925,14 +941,14 @@ integration notes.
 --------------------------
 
 The ECO that makes revision B is planned in section 18. Revision B moves the
-table-port pins to the northern third of the east edge (38 um) and tightens the
-request input budget to 555 ps and the response output budget to 600 ps. The
-base provides for it. The response pins already leave the northern third free,
-and the table-port registers in the north-east corner lie within about 40 um of
-both pin places. The 124 table-port pins then stand about 0.3 um apart, which
-the M4 and M6 tracks (0.048 and 0.064 um pitch) allow. The request and response
-registers sit at their pins, so the tighter budgets leave at least 478 ps inside
-the block (section 2) and need no logic change.
+table-port pins to the northern third of the east edge (42.2 um) and tightens
+the request input budget to 555 ps and the response output budget to 600 ps.
+The response pins already leave the northern third free, and the 124
+table-port pins fit there on every sixth M4 track, 0.288 um apart over
+35.4 um. The table-port registers stay in the north-east corner, so revision
+B's table port is not registered at its pins (section 2). The request and
+response registers sit at their pins, so the tighter budgets leave at least
+472.7 ps inside the block (section 2) and need no logic change.
 
 14 Clock tree
 =============
@@ -986,8 +1002,10 @@ Skew              55 ps       set at the tree (placement estimate). Skew grew
                               by 8.6 ps from that estimate to the routed tree
                               in run 9, and revision B hangs moved flops on
                               existing leaves, which takes up to one leaf's
-                              spread of arrivals. The routed tree must stay at
-                              or below 70 ps, 10 ps under the limit.
+                              spread of arrivals. The routed tree aims at or
+                              below 70 ps, 10 ps under the limit. Where it
+                              misses the aim, revision B moves no flop
+                              (section 18.5).
 Insertion delay   350 ps      no margin of its own. Run 9 lost 6.4 ps from
                               the tree's estimate to the routed tree.
 Clock slew        60 ps       leaves of at most 24 registers within 40 um
@@ -1280,6 +1298,15 @@ Table-port pins (124)              eastern half of the north    northern third o
                                    edge, M5                     edge, M4
 =================================  ===========================  ===========================
 
+The revision B request sets the new budgets for the request inputs and the
+response outputs alone, so ``req_ready`` keeps 445 ps and ``resp_ready``
+keeps 500 ps. The own budget check holds both at the base's values. The two
+ready signals take the same longer top-level route as their port groups.
+At 600 ps, ``resp_ready`` would keep 5.1 ps of setup slack at SS on run 9's
+database (section 18.2), less than the flow's +40 ps setup margin, so a
+larger budget for it needs a change to the block. The integration notes
+give the figure to the top level.
+
 The constraints of revision B (``eco/func.sdc``, ``eco/shift.sdc``) read the
 base's and replace only the two ``-max`` budgets, so the rest cannot drift.
 Mode ``shift`` is unchanged, since every port has 4 ns there in both
@@ -1290,36 +1317,51 @@ the ECO netlist is equivalent to the base netlist.
 ----------------------------------------
 
 Run 9's routed database (``6_final.odb`` of the flow of commit 0ca505f) was
-timed with its extracted SPEF by ``make revb-measure``, at SS for setup and at
-FF for hold. For the moved table-port pins, the 124 port nets were timed with
-placement estimates and every other net with the SPEF. The worst slack of each
-port group is listed below, in ps.
+timed by ``make revb-measure`` with sign-off's own extraction of it, one
+corner a session, with the derates, uncertainty and port environment of the
+SDC. For the moved table-port pins, the 124 port nets were timed with
+placement estimates and every other net with the extraction. These are
+trial figures of run 9, and section 18.7 gives the ones that are measured
+again on the final base. The worst setup slack of each port group at SS is
+listed below, in ps.
 
-==================  =======  ==========  ============  =====  ==========  ============
-Ports               Setup,   Setup,      Setup, B      Hold,  Hold,       Hold, B
-                    base     B budgets   with pins     base   B budgets   with pins
-                                         moved                            moved
-==================  =======  ==========  ============  =====  ==========  ============
-Request inputs      233.4    123.4       123.4         5.1    5.1         5.1
-``req_ready``       384.4    384.4       384.4         108.4  108.4       108.4
-Response outputs    372.9    272.9       272.9         57.5   57.5        57.5
-``resp_ready``      105.1    105.1       105.1         29.3   29.3        29.3
-Table-port inputs   58.5     58.5        -39.0         8.0    8.0         23.3
-Table-port outputs  180.7    180.7       101.7         62.6   62.6        84.0
-==================  =======  ==========  ============  =====  ==========  ============
+==================  =======  ==========  ============
+Ports               Base     B budgets   B, pins
+                                         moved
+==================  =======  ==========  ============
+Request inputs      233.4    123.4       123.4
+``req_ready``       384.4    384.4       384.4
+Response outputs    372.9    272.9       272.9
+``resp_ready``      105.1    105.1       105.1
+Table-port inputs   58.5     58.5        -39.0
+Table-port outputs  180.7    180.7       101.7
+==================  =======  ==========  ============
 
-The tighter budgets break no path. The request and response registers sit at
-their pins, and 123.4 ps and 272.9 ps of setup slack remain. The move of the
-table-port pins breaks one input, ``tbl_resp_valid``, by 39.0 ps at SS. Its
-29 endpoints, the enables of the response data register, fail with a total
-of -741.8 ps. The pin moves from (98.2, 126.6) um to (189.9, 99.6) um, but its
-net still runs to the hold buffer and the port buffer beside the old pin, at
-x = 111 and 124 um on the north edge, and from there down to the gate at
-(125.5, 93.7) um. The outside ``BUFx2`` then drives about 150 um of wire, with
-150 ps of slew at the pin. ``tbl_req_ready`` keeps 36.0 ps, and no other
-table-port path comes within 100 ps of failing. No slew or capacitance limit
-is broken. In mode ``shift`` every port path keeps more than 5 ns of setup
-slack, and hold is as in the base.
+The worst hold slack is listed below, in ps. The budgets change only the
+``-max`` delays, so hold is the same under both sets of budgets.
+
+==================  =======  =======  ============  ============
+Ports               Base,    Base,    B, pins       B, pins
+                    SS       FF       moved, SS     moved, FF
+==================  =======  =======  ============  ============
+Request inputs      27.0     5.1      27.0          5.1
+``req_ready``       193.9    108.4    193.9         108.4
+Response outputs    108.7    57.5     108.7         57.5
+``resp_ready``      81.3     29.3     81.3          29.3
+Table-port inputs   33.1     8.0      62.0          23.3
+Table-port outputs  117.4    62.6     146.3         84.0
+==================  =======  =======  ============  ============
+
+The tighter budgets break no path. The request and response registers sit
+at their pins, and 123.4 ps and 272.9 ps of setup slack remain. The move of
+the table-port pins breaks one input, ``tbl_resp_valid``, by 39.0 ps at SS.
+Its 29 endpoints are the enables of the response data register. The pin moves
+from (98.2, 126.6) um to (189.9, 99.6) um, but its net still runs to the hold
+buffer and the port buffer beside the old pin, at x = 111 and 124 um on the
+north edge, and from there down to the gate at (125.5, 93.7) um. The outside
+``BUFx2`` then drives about 150 um of wire, with 150 ps of slew at the pin.
+No slew or capacitance limit is broken. In mode ``shift`` every port path
+keeps more than 5 ns of setup slack, and hold is as in the base.
 
 18.3 Edits
 ----------
@@ -1332,79 +1374,149 @@ The edit script (``eco/revb_edit.tcl``, with the pins in
    east edge from the core's top row. They stand on M4 tracks every 0.288 um
    (six tracks), from 125.484 um down to 90.060 um, inside the northern third
    (84.42 um and up), with the shape of the base's M4 pins (0.084 x 0.024 um).
-2. For each table-port net, the chain of buffers and inverters between the pin
-   and the first gate or register (the port buffer and the hold buffers beside
-   it) is found. Where the route through the chain as placed is more than
-   5 um longer than the straight route from the new pin to that logic, the
-   chain's cells are spread evenly over the straight route. Their order along
-   the path is kept.
+2. For each table-port net, the chain of buffers and inverters next to the
+   pin (the port buffer and the hold buffers beside it) is found. An input's
+   chain stops at the first net with more than one sink, or at a sink that
+   is not a buffer or inverter, and its target is the centroid of that net's
+   sinks. An output's chain stops at the first driver that is not a
+   single-load buffer or inverter, and that driver is its target. Where the
+   route through the chain as placed is more than 5 um longer than the
+   straight route from the new pin to the target, the chain's cells are
+   spread evenly over the straight route. Their order along the path is kept.
 
 The ECO stage then legalizes the moved cells with every other cell locked,
-reroutes the nets whose pins moved, and fills. Sizing and added buffers are
-left to the final base's figures, should the moves not suffice there. No
-clock buffer, clock gate, macro or flop is touched, and no cell is added or
-removed, so the flop count and the hit latency of 7 cycles are those of the
-base.
+reroutes the nets whose pins moved, and fills. No clock buffer, clock gate,
+macro or flop is touched, and no cell is added or removed, so the flop count
+and the hit latency of 7 cycles are those of the base.
+
+Where the trial on the final base misses a criterion of section 18.7 on a
+table-port net, the steps below are added for that net in this order, and
+each is taken only while the net still fails:
+
+1. Its port buffer is upsized, one drive strength at a time, up to
+   ``BUFx8``.
+2. One buffer is added at the middle of the net's straight route from the
+   pin to the target.
+3. For a hold miss, one hold buffer is added in front of the net's sinks.
+
+These steps may add or resize at most 250 cells in all, which keeps the
+disturbed share below 1% with the moves. A net that still fails at that
+cap stands in the pending list with its figure, and a flop is moved only
+under section 18.5. The edit script holds none of these steps, since the
+trial on run 9 met the criteria without them.
 
 The trial below ran the ECO stage on run 9's database up to, and not
 including, detailed routing (``make revb-trial``): pins placed, cells moved
-and legalized with the others locked, and global routing updated. It
-was then timed as in section 18.2, with the changed nets estimated.
+and legalized with the others locked, global routing updated and fill placed
+again. It was then timed as in section 18.2, with the changed nets
+estimated. The figures are worst slacks in ps.
 
-==================  ============  ===========
-Ports               Setup at SS   Hold at FF
-==================  ============  ===========
-Table-port inputs   52.4          21.1
-Table-port outputs  232.4         75.4
-Whole block         7.4           5.1
-==================  ============  ===========
+==================  ============  ==========  ==========
+Ports               Setup, SS     Hold, SS    Hold, FF
+==================  ============  ==========  ==========
+Table-port inputs   52.4          51.8        21.1
+Table-port outputs  232.4         146.3       75.4
+Whole block         7.4           18.8        5.1
+==================  ============  ==========  ==========
 
 The setup figure of the whole block is the base's own worst path, away from
-the ports, and the hold figure is a request input. The hold buffer and the
-port buffer of ``tbl_resp_valid`` now stand at x = 168.3 and 146.9 um, on the
-way from its pin to the gate, and the input gained 91.4 ps.
+the ports, and the hold figure at FF is a request input (``req_addr[34]``).
+The hold buffer and the port buffer of ``tbl_resp_valid`` now stand at
+x = 168.3 and 146.9 um, on the way from its pin to the gate, and the input
+gained 91.4 ps.
+
+The table-port pins lay 13.5 to 108.7 um (median 32.5 um) from their
+targets in the base, and lie 44.9 to 126.7 um (median 76.7 um) from them
+in revision B, measured along x and y on the trial.
 
 18.4 Disturbed instances
 ------------------------
 
-At most 3% of the instances may be added or moved. The count below is the
-trial's, against the 73,928 instances of run 9's routed database without fill.
+At most 3% of the instances may be added or moved. The share is counted in
+one way, by the trial, by the ECO stage's report and by sign-off's goal
+``disturbed_pct``:
+
+* The count holds every cell that is added, moved, resized or removed
+  between the base's routed database and revision B's, taken after the
+  ECO's fill step.
+* The denominator is the base's placed cells, which leave out the macros.
+* Fill cells (decaps included) and tap cells are left out of both. They hold
+  no logic and no signal pin, and sign-off's figure of placed cells, which
+  is the goal's denominator, leaves them out too.
+
+The ECO stage removes the base's fill before the edits and fills the whole
+core again after routing, so fill cannot be counted by its sites alone. A
+refill of only the sites that moved cells leave or take would need a change
+to that stage. On the trial, the refill kept 90,890 of the base's 91,679
+fill cells by name, master and place, and the core held 91,631 fill cells
+afterwards. The count of run 9's trial is listed below, against its 70,592
+placed cells (73,928 instances without fill, less 3,327 taps and the nine
+SRAMs).
 
 ============================================  =====  ======
 Instances                                     Count  Share
 ============================================  =====  ======
-Moved (port and hold buffers, inverters on    148    0.20%
+Moved (port and hold buffers, inverters on    148    0.21%
 83 table-port nets)
 Resized                                       0      0
 Added                                         0      0
 Removed                                       0      0
-Total disturbed                               148    0.20%
+Total disturbed                               148    0.21%
 ============================================  =====  ======
 
 The 37 other connected table-port nets had their cells within 5 um of the
 straight route, and 4 table-port inputs (``tbl_resp_data[59:56]``) are not
 read. Legalization moved no cell by more than 0.8 um. The stage found 272
-nets with changed pins, and 268 of them lost their wires for rerouting. The
-ECO stage's report (``5_4_eco.rpt``) gives the count of the final run.
+nets with changed pins, and 268 of them lost their wires for rerouting.
 
-The sign-off configuration of revision B counts the disturbed share against
-its own figure of placed cells, which leaves out tap cells. On the trial
-database, ``signoff run --only frozen,placement,goals`` found 148 cells moved
-and none added, resized or removed, a share of 0.21% of 70,592 placed cells,
-and every frozen item unchanged. Its ``sdc``, ``exceptions`` and
-``constrained`` checks passed there with revision B's constraints, which
-read the base's exceptions through the sourced file.
+On the trial database after the refill, ``signoff run --only
+frozen,placement,goals`` found 148 cells moved and none added, resized or
+removed, a share (``disturbed_pct``) of 0.21% of 70,592 placed cells, and
+every frozen item unchanged, so the refilled sites did not count there
+either. Its ``sdc``, ``exceptions`` and ``constrained`` checks passed on an
+earlier trial database with the same edits and revision B's constraints,
+which read the base's exceptions through the sourced file.
+
+The ECO stage's report (``5_4_eco.rpt``) is to give the same count. As the
+stage stands, it counts before its fill step and divides by every instance
+but fill, taps and macros included (73,928 in run 9), which gives 0.20% for
+the same 148 cells.
 
 18.5 Clock tree and moved flops
 -------------------------------
 
 The clock tree is frozen with every clock buffer, clock gate and the clock
-pin. The plan moves no flop. A flop that the final base may need to move
-joins the nearest existing leaf net of its own clock gate or branch: its clock
-pin is reconnected to the leaf buffer of that branch nearest to its new place,
-and no clock buffer is added, moved or resized. Insertion delay (at most
-350 ps) and skew (at most 80 ps) are then measured again at SS. On the trial
-database, with run 9's SPEF, they were 336.4 ps and 74.0 ps, as in the base.
+pin, and the plan moves no flop. A flop is moved only where the fallback of
+section 18.3 cannot close a port path on the final base, and only under
+every rule below:
+
+1. It joins an existing leaf net of its own clock gate or branch. Its clock
+   pin is reconnected to the buffer of that leaf, and no clock buffer is
+   added, moved or resized.
+2. The leaf then holds at most 24 registers, all within 40 um of each other
+   (section 14, step 2).
+3. The routed skew stays at or below 80 ps at SS.
+4. At SS and at FF, the flop's clock arrival moves by less than the smallest
+   hold slack of its own paths. A later arrival is taken from the paths into
+   the flop, and an earlier one from the paths out of it.
+5. The flop keeps its place in its scan chain. Its two scan steps then cross
+   leaves, and every hold buffer that they need is counted in the 3%. The
+   flop is not re-stitched into its new leaf, because that changes scan
+   connections, which sign-off's frozen logic check holds, while it allows
+   added buffers.
+
+After any move, hold at SS and FF, setup at SS, clock slew at TT, and
+insertion delay (at most 350 ps) and skew (at most 80 ps) at SS are measured
+again, by sign-off's ``slack`` and ``clocks`` checks and by the own
+clock-tree check. Each moved flop is named under ``[frozen]`` with its
+reason (section 18.6).
+
+The specification's 70 ps aim for the routed skew (section 14) stays the
+base's aim. Where the final base's routed skew is above 70 ps, revision B
+moves no flop, and the port paths must close with the fallback of
+section 18.3 alone. Run 9's routed skew was 74.0 ps, so on run 9 no flop
+could have been moved. The trial changed no clock net, so its insertion delay
+and skew are the base's (336.4 ps and 74.0 ps).
 
 18.6 Frozen items
 -----------------
@@ -1416,7 +1528,8 @@ configuration of revision B (``[frozen]``) and by the project's own checks.
 Item                               Held by
 =================================  ====================================================
 Clock tree (buffers, gates,        sign-off ``frozen`` clock_tree, own clock-tree
-sinks, clock pin)                  check, own floorplan check (clock pin)
+clock pin, and the sinks of every  check, own floorplan check (clock pin)
+flop not moved under 18.5)
 Macro placement                    own floorplan check against the base
 Flop count                         own floorplan check against the base
 Logic (equivalent netlist)         sign-off ``frozen`` logic, ``equiv``
@@ -1427,8 +1540,41 @@ Hit latency (7 cycles)             sign-off bench on the unchanged RTL
 Disturbed share (3%)               sign-off goal ``disturbed_pct``
 =================================  ====================================================
 
+A flop moved under section 18.5 changes the sinks of two leaf nets. It is
+added to the ``[frozen]`` exceptions by the name that the clock_tree check
+prints, with its old and new leaf buffer in the reason, so that any other
+sink change still fails. No flop is listed while none is moved, since an
+exception that matches no change fails the check as well.
+
 The own checks run on revision B with ``make own-checks FLOW_VARIANT=revb``:
 the floorplan and scan targets with the table port on the east edge, the
 clock tree, the SLVT share, the four-state reset simulation, and a check of
 revision B's budgets in its SDC files. ``make scan-flush FLOW_VARIANT=revb``
 flushes every chain of the ECO database.
+
+18.7 Final base
+---------------
+
+Every figure of sections 18.2 to 18.5 is a trial figure of run 9. The final
+base differs from run 9 in its clock leaves, clock gates and scan order
+(sections 12 and 14), and so in its hold buffers and placement, and its port
+slacks, disturbed count and clock figures are measured again. ``make revb``
+runs ``make revb-trial`` and ``make revb-measure`` on the final base's
+routed database first, with sign-off's extraction of it
+(``REVB_SPEF_SLOW``, ``REVB_SPEF_FAST``) or else the flow's SPEF, and the ECO
+is accepted only if the trial meets the criteria below.
+
+===================================  ==========================  ===============
+Criterion                            Bound                       Run 9 trial
+===================================  ==========================  ===============
+Table-port setup at SS, at global    at least +40 ps, the        52.4 ps
+routing                              flow's setup margin
+Table-port hold at SS and at FF      at least +15 ps, the        51.8 and 21.1 ps
+                                     flow's hold repair target
+Disturbed share, after fill          below 3%                    0.21%
+Routed skew, for a flop move         at most 70 ps in the base   74.0 ps, no
+                                                                 flop may move
+===================================  ==========================  ===============
+
+A miss is closed by the fallback of section 18.3, and a flop is moved only
+under section 18.5.

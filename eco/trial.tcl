@@ -8,9 +8,10 @@
 # stops. The stage's detailed_route call is the stop.
 
 # Fill (decaps included) and taps carry no logic and are left out of both
-# the count and its denominator, as in sign-off's placed cells.
-proc counted {inst} {
-  expr {[[$inst getMaster] getType] ni {CORE_SPACER CORE_WELLTAP}}
+# the count and its denominator, as in sign-off's placed cells, which leave
+# out the macros as well.
+proc counted {master} {
+  expr {[$master getType] ni {CORE_SPACER CORE_WELLTAP} && ![$master isBlock]}
 }
 
 proc fill_state {block} {
@@ -55,7 +56,7 @@ proc detailed_route {args} {
   set total     0
   set report [open $::env(ECO_TRIAL_REPORT) w]
   foreach inst [$block getInsts] {
-    if {![counted $inst]} continue
+    if {![counted [$inst getMaster]]} continue
     set name [$inst getName]
     dict set after $name 1
     if {![dict exists $before $name]} {
@@ -76,11 +77,10 @@ proc detailed_route {args} {
       puts $report "moved $name"
     }
   }
-  set taps 0
+  set left_out 0
   dict for {name state} $before {
-    set master [[ord::get_db] findMaster [lindex $state 0]]
-    if {[$master getType] eq "CORE_WELLTAP"} {
-      incr taps
+    if {![counted [[ord::get_db] findMaster [lindex $state 0]]]} {
+      incr left_out
       continue
     }
     incr total
@@ -98,8 +98,8 @@ proc detailed_route {args} {
   dict for {kind count} $counts {
     puts [format "revb trial: %-8s %5d" $kind $count]
   }
-  puts [format "revb trial: %d of %d placed cells disturbed (%.2f%%), fill and %d taps left out of both" \
-          [dict size $disturbed] $total [expr {100.0 * [dict size $disturbed] / $total}] $taps]
+  puts [format "revb trial: %d of %d placed cells disturbed (%.3f%%), fill and %d taps and macros left out of both" \
+          [dict size $disturbed] $total [expr {100.0 * [dict size $disturbed] / $total}] $left_out]
   write_db $::env(ECO_TRIAL_ODB)
   exit 0
 }
