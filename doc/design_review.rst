@@ -466,7 +466,8 @@ open.
        The slack of ``resp_ready`` at 600 ps is given to the top level in
        the integration notes.
      - Own check ``make check-revb-budgets`` and its deliberate fault.
-     - passed on run 9's constraints (``make check-revb-budgets``)
+     - passed on run 9's database, and the deliberate fault failed the
+       check on the five request inputs
    * - 28
      - Buffer spreading on a branching net. ``tbl_req_ready`` loads about 53
        flops and ``tbl_resp_valid`` 29 endpoints, so "the first gate or
