@@ -229,3 +229,4 @@ flow-picture: $(FLOW_STAMPS)/final.done
 	pngquant 16 --speed 1 --force --output runs/layout.png $(FLOW_WORK)/layout.png
 
 include flow/handoff.mk
+include flow/eco.mk

@@ -1,0 +1,374 @@
+# ----------------------------------------------------------------------------
+# eco_route.tcl
+# Scripted ECO on the routed block
+# ----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set threads [expr {[env_var_exists_and_non_empty ECO_THREADS] ? $::env(ECO_THREADS) : 6}]
+set_thread_count $threads
+
+read_db $::env(ECO_INPUT_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# ============================================================================
+# Procedures
+# ============================================================================
+
+# Signal nets of two or more pins that have no wires
+proc unrouted_nets { } {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+      continue
+    }
+    if { [$net getWire] == "NULL" } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc check_routed { label } {
+  set nets [unrouted_nets]
+  set names [lmap net [lrange $nets 0 9] { $net getName }]
+  utl::info FLW 951 "$label: [llength $nets] signal nets of two or more pins without wires. $names"
+  if { [llength $nets] > 0 } {
+    utl::error FLW 952 "$label: [llength $nets] signal nets are open."
+  }
+}
+
+# Instances by name: master, location, orientation and status
+proc instance_state { } {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+      [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  return $state
+}
+
+# Signal nets by name: every pin with its shape, and the wire's encoding
+# length and wire length
+proc net_state { } {
+  set state [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend pins [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend pins [list [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set wire [$net getWire]
+    set route [expr {$wire == "NULL" ? {} : [list [$wire length] [$wire getLength]]}]
+    dict set state [$net getName] [list [lsort $pins] $route]
+  }
+  return $state
+}
+
+proc report_timing_state { label } {
+  utl::info FLW 953 "Timing $label:"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
+
+# Nets that the router names in its DRT-1231 lines, by net or by pin
+proc access_failures { log } {
+  set block [ord::get_db_block]
+  set file [open $log]
+  set nets [dict create]
+  while { [gets $file line] >= 0 } {
+    if { ![string match "*DRT-1231*" $line] } {
+      continue
+    }
+    foreach token [regexp -all -inline {[^\s()\[\],]+} $line] {
+      set token [string trimright $token .:]
+      set net [$block findNet $token]
+      set slash [string last / $token]
+      if { $net == "NULL" && $slash > 0 } {
+        set inst [$block findInst [string range $token 0 [expr {$slash - 1}]]]
+        if { $inst != "NULL" } {
+          set iterm [$inst findITerm [string range $token [expr {$slash + 1}] end]]
+          if { $iterm != "NULL" } {
+            set net [$iterm getNet]
+          }
+        }
+      }
+      if { $net != "NULL" } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  close $file
+  return [dict values $nets]
+}
+
+proc destroy_wires { nets } {
+  set count 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+# ============================================================================
+# Input
+# ============================================================================
+
+# A routed input must have no open net. The swap of run 9 left five such
+# nets, and a later detailed route would have routed them silently.
+check_routed "Input"
+
+# Per-corner parasitics, ECO_SPEF_SLOW and ECO_SPEF_FAST, or ECO_SPEF for
+# every corner
+foreach corner $::env(CORNERS) {
+  set variable ECO_SPEF_[string toupper $corner]
+  if { [env_var_exists_and_non_empty $variable] } {
+    read_spef -corner $corner $::env($variable)
+  } elseif { [env_var_exists_and_non_empty ECO_SPEF] } {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+}
+
+# Port budgets count from the tree's mean arrival, read with the parasitics
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+report_timing_state "before the edits"
+
+# ============================================================================
+# Edits
+# ============================================================================
+
+set filler_count [llength [$block getInsts]]
+remove_fillers
+set filler_count [expr {$filler_count - [llength [$block getInsts]]}]
+
+set instances_before [instance_state]
+set nets_before      [net_state]
+
+# Every resized, added or moved cell makes the global router mark its nets,
+# and the router removes their wires when it next updates them, in the
+# resizer or at -end_incremental. Without incremental mode the resizer
+# crashes on the routed database (GlobalRouter::addDirtyNet).
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+utl::info FLW 954 "Edit script $::env(ECO_EDIT_TCL)."
+source $::env(ECO_EDIT_TCL)
+
+# ============================================================================
+# Legalization
+# ============================================================================
+
+# Unchanged cells are locked, so that only new, resized and moved cells are
+# placed. The lock is taken off again afterwards.
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $instances_before [$inst getName]] } {
+    continue
+  }
+  if { [dict get $instances_before [$inst getName]] eq [list [[$inst getMaster] getName] \
+         [$inst getLocation] [$inst getOrient] PLACED] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement
+
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+report_timing_state "after the edits, estimated on changed nets"
+
+# ============================================================================
+# Changed nets
+# ============================================================================
+
+set nets_after [net_state]
+
+# A net whose set of pins or any pin's shape differs is rerouted
+set changed {}
+dict for {name state} $nets_after {
+  if { ![dict exists $nets_before $name]
+       || [lindex $state 0] ne [lindex [dict get $nets_before $name] 0] } {
+    lappend changed [$block findNet $name]
+  }
+}
+set destroyed [destroy_wires $changed]
+utl::info FLW 955 "[llength $changed] nets with changed pins, $destroyed of them with wires destroyed."
+
+global_route -end_incremental
+
+# The global router removes the wires of nets that it marked, even where no
+# pin moved (a swap between threshold voltages), so they are counted here.
+set reroute [unrouted_nets]
+utl::info FLW 956 "[llength $reroute] nets to route, [expr {[llength $reroute] - [llength $changed]}] of them marked by the global router alone."
+
+# ============================================================================
+# Detailed routing
+# ============================================================================
+
+set route_args [list -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+
+# The router may stop with DRT-1231 on a pin without access point, also on
+# nets that were not changed. Those nets lose their wires too, and the
+# router runs again. The error carries only its number, so the router's log
+# is kept in a file of its own to find the pins.
+set max_attempts 3
+set access_rerouted {}
+for { set attempt 1 } { 1 } { incr attempt } {
+  set log $::env(LOG_DIR)/eco_route_drt_$attempt.log
+  utl::teeFileBegin $log
+  set failed [catch { detailed_route {*}$route_args } message]
+  utl::teeFileEnd
+  if { !$failed } {
+    break
+  }
+  if { $message ne "DRT-1231" || $attempt == $max_attempts } {
+    error $message
+  }
+  set nets [access_failures $log]
+  if { [llength $nets] == 0 } {
+    utl::error FLW 957 "DRT-1231 names no net of the design ($log)."
+  }
+  lappend access_rerouted {*}$nets
+  utl::info FLW 958 "DRT-1231 on [llength $nets] nets: [lmap net $nets { $net getName }]. Their wires are destroyed and routing runs again."
+  destroy_wires $nets
+}
+
+# Rerouted nets can break the antenna rules again
+for { set round 1 } { $round <= 3 } { incr round } {
+  if { [check_antennas] == 0 } {
+    break
+  }
+  repair_antennas
+  detailed_route {*}$route_args
+}
+
+# ============================================================================
+# Changed cells
+# ============================================================================
+
+# Diodes from antenna repair count as added cells
+set instances_after [instance_state]
+
+set added   {}
+set removed {}
+set resized {}
+set moved   {}
+dict for {name state} $instances_after {
+  if { ![dict exists $instances_before $name] } {
+    lappend added $name
+    continue
+  }
+  set old [dict get $instances_before $name]
+  if { [lindex $state 0] ne [lindex $old 0] } {
+    lappend resized $name
+  }
+  if { [lrange $state 1 2] ne [lrange $old 1 2] } {
+    lappend moved $name
+  }
+}
+dict for {name state} $instances_before {
+  if { ![dict exists $instances_after $name] } {
+    lappend removed $name
+  }
+}
+
+# ============================================================================
+# Fill and output
+# ============================================================================
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+check_routed "Output"
+
+# Untouched nets whose wires the router changed while repairing its windows
+set disturbed_wires 0
+set rerouted_names [lmap net [concat $reroute $access_rerouted] { $net getName }]
+set final_nets [net_state]
+dict for {name state} $nets_before {
+  if { $name in $rerouted_names || ![dict exists $final_nets $name] } {
+    continue
+  }
+  if { [lindex [dict get $final_nets $name] 1] ne [lindex $state 1] } {
+    incr disturbed_wires
+  }
+}
+
+write_db $::env(ECO_OUTPUT_ODB)
+
+# ============================================================================
+# Report
+# ============================================================================
+
+set disturbed [lsort -unique [concat $added $resized $moved $removed]]
+set total     [dict size $instances_before]
+set violations 0
+set file [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+while { [gets $file line] >= 0 } {
+  if { [string match "violation type:*" $line] } {
+    incr violations
+  }
+}
+close $file
+
+set report [open $::env(ECO_REPORT) w]
+puts $report [format "%-44s %s" "Input"                      $::env(ECO_INPUT_ODB)]
+puts $report [format "%-44s %s" "Edit script"                $::env(ECO_EDIT_TCL)]
+puts $report [format "%-44s %d" "Instances before, without fill"  $total]
+puts $report [format "%-44s %d" "Fill cells removed"         $filler_count]
+puts $report [format "%-44s %d" "Instances added"            [llength $added]]
+puts $report [format "%-44s %d" "Instances resized"          [llength $resized]]
+puts $report [format "%-44s %d" "Instances moved"            [llength $moved]]
+puts $report [format "%-44s %d" "Instances removed"          [llength $removed]]
+puts $report [format "%-44s %d" "Instances disturbed"        [llength $disturbed]]
+puts $report [format "%-44s %.2f%%" "Share disturbed"        [expr {100.0 * [llength $disturbed] / $total}]]
+puts $report [format "%-44s %.2f%%" "Share added or moved" \
+  [expr {100.0 * [llength [lsort -unique [concat $added $moved]]] / $total}]]
+puts $report [format "%-44s %d" "Nets with changed pins"     [llength $changed]]
+puts $report [format "%-44s %d" "Nets rerouted"              [llength $reroute]]
+puts $report [format "%-44s %d" "Nets rerouted after DRT-1231"  [llength $access_rerouted]]
+puts $report [format "%-44s %d" "Other nets whose wires changed" $disturbed_wires]
+puts $report [format "%-44s %d" "Routing violations left"    $violations]
+puts $report [format "%-44s %d" "Open signal nets"           [llength [unrouted_nets]]]
+puts $report ""
+foreach {title names} [list added $added resized $resized moved $moved removed $removed] {
+  foreach name $names {
+    puts $report "$title $name"
+  }
+}
+foreach net $reroute {
+  puts $report "rerouted [$net getName]"
+}
+close $report
