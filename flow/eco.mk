@@ -18,9 +18,11 @@ ECO_SPEF        ?= $(CURDIR)/$(ECO_FROM_RESULTS)/6_final.spef
 
 .PHONY: eco
 
-# make run hides the tool's exit status, so the database is removed first
-# and must come back. The repair stamp is renewed once the ECO has written
-# 5_route.odb, or a later make final would run the repair stage over it.
+eco: FLOW_CORES = $(ECO_THREADS)
+
+# The old database is removed first, so that a failed stage leaves none
+# behind. The repair stamp is renewed once the ECO has written 5_route.odb,
+# or a later make final would run the repair stage over it.
 eco:
 	@test -n "$(FROM)" -a -n "$(ECO_EDIT_TCL)" || { echo "FROM and ECO_EDIT_TCL are required"; exit 1; }
 	@test "$(FROM)" != "$(FLOW_VARIANT)" || { echo "FLOW_VARIANT must name a new variant"; exit 1; }
@@ -29,12 +31,12 @@ eco:
 	ECO_INPUT_ODB=$(ECO_INPUT_ODB) ECO_SDC=$(ECO_SDC) ECO_SPEF=$(ECO_SPEF) \
 	  ECO_EDIT_TCL=$(abspath $(ECO_EDIT_TCL)) ECO_THREADS=$(ECO_THREADS) \
 	  ECO_OUTPUT_ODB=$(CURDIR)/$(FLOW_RESULTS)/5_route.odb ECO_REPORT=$(CURDIR)/$(ECO_REPORTS)/5_4_eco.rpt \
-	  $(ORFS) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=5_4_eco > /dev/null
 	test -s $(FLOW_RESULTS)/5_route.odb
 	cp -p $(ECO_FROM_RESULTS)/6_final.sdc $(FLOW_RESULTS)/5_route.sdc
 	@touch $(FLOW_STAMPS)/repair.done
-	$(ORFS) NUM_CORES=$(ECO_THREADS) do-finish do-gds
+	$(ORFS) do-finish do-gds
 	test -s $(FINAL_GDS)
 	$(MAKE) --no-print-directory $(FLOW_STAMPS)/final.sum
 	@touch $(FLOW_STAMPS)/final.done

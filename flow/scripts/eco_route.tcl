@@ -53,8 +53,7 @@ proc instance_state { } {
   return $state
 }
 
-# Signal nets by name: every pin with its shape, and the wire's encoding
-# length and wire length
+# Signal nets by name, each with every pin and its shape
 proc net_state { } {
   set state [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -71,9 +70,28 @@ proc net_state { } {
       set box [$bterm getBBox]
       lappend pins [list [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
+    dict set state [$net getName] [lsort $pins]
+  }
+  return $state
+}
+
+# Signal nets by name, each with a checksum of its wire's encoding
+proc wire_state { } {
+  set state [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
     set wire [$net getWire]
-    set route [expr {$wire == "NULL" ? {} : [list [$wire length] [$wire getLength]]}]
-    dict set state [$net getName] [list [lsort $pins] $route]
+    set sum 0
+    if { $wire != "NULL" } {
+      set length [$wire length]
+      for { set i 0 } { $i < $length } { incr i } {
+        set sum [expr {($sum * 131 + [$wire getOpcode $i] * 7919 + [$wire getData $i]) % 2147483647}]
+      }
+      set sum "$length:$sum"
+    }
+    dict set state [$net getName] $sum
   }
   return $state
 }
@@ -85,6 +103,22 @@ proc report_timing_state { label } {
   report_tns -digits 1
 }
 
+# A net by its name, or by the name of one of its pins (instance/pin)
+proc find_pin_net { block name } {
+  set net [$block findNet $name]
+  set slash [string last / $name]
+  if { $net == "NULL" && $slash > 0 } {
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if { $inst != "NULL" } {
+      set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+      if { $iterm != "NULL" } {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return $net
+}
+
 # Nets that the router names in its DRT-1231 lines, by net or by pin
 proc access_failures { log } {
   set block [ord::get_db_block]
@@ -94,21 +128,13 @@ proc access_failures { log } {
     if { ![string match "*DRT-1231*" $line] } {
       continue
     }
-    foreach token [regexp -all -inline {[^\s()\[\],]+} $line] {
-      set token [string trimright $token .:]
-      set net [$block findNet $token]
-      set slash [string last / $token]
-      if { $net == "NULL" && $slash > 0 } {
-        set inst [$block findInst [string range $token 0 [expr {$slash - 1}]]]
-        if { $inst != "NULL" } {
-          set iterm [$inst findITerm [string range $token [expr {$slash + 1}] end]]
-          if { $iterm != "NULL" } {
-            set net [$iterm getNet]
-          }
+    foreach word [regexp -all -inline {\S+} $line] {
+      set word [string trimright $word .,:]
+      foreach token [lsort -unique [list $word [string map {\\ {}} $word]]] {
+        set net [find_pin_net $block $token]
+        if { $net != "NULL" } {
+          dict set nets [$net getName] $net
         }
-      }
-      if { $net != "NULL" } {
-        dict set nets [$net getName] $net
       }
     }
   }
@@ -163,6 +189,7 @@ set filler_count [expr {$filler_count - [llength [$block getInsts]]}]
 
 set instances_before [instance_state]
 set nets_before      [net_state]
+set wires_before     [wire_state]
 
 # Every resized, added or moved cell makes the global router mark its nets,
 # and the router removes their wires when it next updates them, in the
@@ -212,9 +239,8 @@ set nets_after [net_state]
 
 # A net whose set of pins or any pin's shape differs is rerouted
 set changed {}
-dict for {name state} $nets_after {
-  if { ![dict exists $nets_before $name]
-       || [lindex $state 0] ne [lindex [dict get $nets_before $name] 0] } {
+dict for {name pins} $nets_after {
+  if { ![dict exists $nets_before $name] || $pins ne [dict get $nets_before $name] } {
     lappend changed [$block findNet $name]
   }
 }
@@ -314,26 +340,21 @@ check_placement
 check_routed "Output"
 
 # Untouched nets whose wires the router changed while repairing its windows
+set rerouted [dict create]
+foreach net [concat $reroute $access_rerouted] {
+  dict set rerouted [$net getName] 1
+}
 set disturbed_wires 0
-set rerouted_names [lmap net [concat $reroute $access_rerouted] { $net getName }]
-set final_nets [net_state]
-dict for {name state} $nets_before {
-  if { $name in $rerouted_names || ![dict exists $final_nets $name] } {
+set wires_after [wire_state]
+dict for {name sum} $wires_before {
+  if { [dict exists $rerouted $name] || ![dict exists $wires_after $name] } {
     continue
   }
-  if { [lindex [dict get $final_nets $name] 1] ne [lindex $state 1] } {
+  if { [dict get $wires_after $name] ne $sum } {
     incr disturbed_wires
   }
 }
 
-write_db $::env(ECO_OUTPUT_ODB)
-
-# ============================================================================
-# Report
-# ============================================================================
-
-set disturbed [lsort -unique [concat $added $resized $moved $removed]]
-set total     [dict size $instances_before]
 set violations 0
 set file [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
 while { [gets $file line] >= 0 } {
@@ -343,25 +364,34 @@ while { [gets $file line] >= 0 } {
 }
 close $file
 
+write_db $::env(ECO_OUTPUT_ODB)
+
+# ============================================================================
+# Report
+# ============================================================================
+
+set disturbed [lsort -unique [concat $added $resized $moved $removed]]
+set total     [dict size $instances_before]
+set shifted   [lsort -unique [concat $added $moved]]
+
 set report [open $::env(ECO_REPORT) w]
-puts $report [format "%-44s %s" "Input"                      $::env(ECO_INPUT_ODB)]
-puts $report [format "%-44s %s" "Edit script"                $::env(ECO_EDIT_TCL)]
-puts $report [format "%-44s %d" "Instances before, without fill"  $total]
-puts $report [format "%-44s %d" "Fill cells removed"         $filler_count]
-puts $report [format "%-44s %d" "Instances added"            [llength $added]]
-puts $report [format "%-44s %d" "Instances resized"          [llength $resized]]
-puts $report [format "%-44s %d" "Instances moved"            [llength $moved]]
-puts $report [format "%-44s %d" "Instances removed"          [llength $removed]]
-puts $report [format "%-44s %d" "Instances disturbed"        [llength $disturbed]]
-puts $report [format "%-44s %.2f%%" "Share disturbed"        [expr {100.0 * [llength $disturbed] / $total}]]
-puts $report [format "%-44s %.2f%%" "Share added or moved" \
-  [expr {100.0 * [llength [lsort -unique [concat $added $moved]]] / $total}]]
-puts $report [format "%-44s %d" "Nets with changed pins"     [llength $changed]]
-puts $report [format "%-44s %d" "Nets rerouted"              [llength $reroute]]
-puts $report [format "%-44s %d" "Nets rerouted after DRT-1231"  [llength $access_rerouted]]
-puts $report [format "%-44s %d" "Other nets whose wires changed" $disturbed_wires]
-puts $report [format "%-44s %d" "Routing violations left"    $violations]
-puts $report [format "%-44s %d" "Open signal nets"           [llength [unrouted_nets]]]
+puts $report [format "%-32s %s" "Input"                           $::env(ECO_INPUT_ODB)]
+puts $report [format "%-32s %s" "Edit script"                     $::env(ECO_EDIT_TCL)]
+puts $report [format "%-32s %d" "Instances before, without fill"  $total]
+puts $report [format "%-32s %d" "Fill cells removed"              $filler_count]
+puts $report [format "%-32s %d" "Instances added"                 [llength $added]]
+puts $report [format "%-32s %d" "Instances resized"               [llength $resized]]
+puts $report [format "%-32s %d" "Instances moved"                 [llength $moved]]
+puts $report [format "%-32s %d" "Instances removed"               [llength $removed]]
+puts $report [format "%-32s %d" "Instances disturbed"             [llength $disturbed]]
+puts $report [format "%-32s %.2f%%" "Share disturbed"               [expr {100.0 * [llength $disturbed] / $total}]]
+puts $report [format "%-32s %.2f%%" "Share added or moved"          [expr {100.0 * [llength $shifted] / $total}]]
+puts $report [format "%-32s %d" "Nets with changed pins"          [llength $changed]]
+puts $report [format "%-32s %d" "Nets rerouted"                   [llength $reroute]]
+puts $report [format "%-32s %d" "Nets rerouted after DRT-1231"    [llength $access_rerouted]]
+puts $report [format "%-32s %d" "Other nets whose wires changed"  $disturbed_wires]
+puts $report [format "%-32s %d" "Routing violations left"         $violations]
+puts $report [format "%-32s %d" "Open signal nets"                [llength [unrouted_nets]]]
 puts $report ""
 foreach {title names} [list added $added resized $resized moved $moved removed $removed] {
   foreach name $names {
@@ -372,3 +402,7 @@ foreach net $reroute {
   puts $report "rerouted [$net getName]"
 }
 close $report
+
+if { $violations > 0 } {
+  utl::error FLW 959 "$violations routing violations are left ($::env(REPORTS_DIR)/eco_route_drc.rpt)."
+}
