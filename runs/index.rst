@@ -21,6 +21,7 @@ Run   Record                      Stage         Commit     WNS      TNS       Ho
 7     `clock_root`_               global route  1f78b02    +0.4     0         +15.0     0      n/a      9,672
 8     `first_gds`_                GDS           4f7171f    -32.9    -738.7    +7.1      0      0        9,682
 9     `grid_and_margins`_         GDS           0ca505f    +7.4     0         +7.2      0      0        9,692
+10    `routed_eco`_               ECO, route    12db396    +16.0    0         +10.0     n/a    n/a      not recorded
 ====  ==========================  ============  =========  =======  ========  ========  =====  =======  ==========================
 
 Slack at placement is with ideal clocks and placement parasitics, and the hold
@@ -38,7 +39,10 @@ through global routing with the same figures, and its detailed routing was
 stopped during pin access once its clock tree had been read. Run 8's slack,
 hold and area are sign-off's, from extracted parasitics, and its DRC figure
 is the detailed router's count after its last iteration. KLayout's DRC deck
-and LVS passed on its GDS. Run 9's figures are also sign-off's.
+and LVS passed on its GDS. Run 9's figures are also sign-off's. Run 10 is an
+ECO on run 9's final database, whose detailed routing was stopped in its
+first iteration. Its slack figures are estimates, from run 9's extracted
+parasitics with the 22 changed nets taken from global routing.
 
 .. _first_synthesis: first_synthesis.rst
 .. _trial_placement: trial_placement.rst
@@ -49,3 +53,4 @@ and LVS passed on its GDS. Run 9's figures are also sign-off's.
 .. _clock_root: clock_root.rst
 .. _first_gds: first_gds.rst
 .. _grid_and_margins: grid_and_margins.rst
+.. _routed_eco: routed_eco.rst
