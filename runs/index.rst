@@ -22,6 +22,7 @@ Run   Record                      Stage         Commit     WNS      TNS       Ho
 8     `first_gds`_                GDS           4f7171f    -32.9    -738.7    +7.1      0      0        9,682
 9     `grid_and_margins`_         GDS           0ca505f    +7.4     0         +7.2      0      0        9,692
 10    `clock_and_scan_trials`_    global route  448e188    +31.9    0         +15.0     0      n/a      not recorded
+12    `routed_eco`_               ECO, route    12db396    +16.0    0         +10.0     n/a    n/a      not recorded
 ====  ==========================  ============  =========  =======  ========  ========  =====  =======  ==========================
 
 Slack at placement is with ideal clocks and placement parasitics, and the hold
@@ -41,7 +42,10 @@ hold and area are sign-off's, from extracted parasitics, and its DRC figure
 is the detailed router's count after its last iteration. KLayout's DRC deck
 and LVS passed on its GDS. Run 9's figures are also sign-off's. Run 10 is a
 set of clock-tree trials on run 9's placement; its figures are those of
-trial B at global routing, with global-route parasitics.
+trial B at global routing, with global-route parasitics. Run 12 is an ECO on
+run 9's final database, whose detailed routing was stopped in its first
+iteration. Its slack figures are estimates, from run 9's extracted
+parasitics with the 22 changed nets taken from global routing.
 
 .. _first_synthesis: first_synthesis.rst
 .. _trial_placement: trial_placement.rst
@@ -53,3 +57,4 @@ trial B at global routing, with global-route parasitics.
 .. _first_gds: first_gds.rst
 .. _grid_and_margins: grid_and_margins.rst
 .. _clock_and_scan_trials: clock_and_scan_trials.rst
+.. _routed_eco: routed_eco.rst
