@@ -24,8 +24,9 @@ and their netlists are equivalent. At most 3% of the instances differ.
 Each group of pins is placed by the flow's pin placer within the span that
 the floorplan allows it, and the placer orders the pins within the span to
 shorten their wires. Buses are therefore not in bit order, and the order of
-each revision is the one in its LEF abstract. The spans allowed and the spans
-taken in run 9 are listed below, in um from the south-west corner of the die.
+each revision is the one in its pin-order table (section 7.2). The spans
+allowed and the spans taken in run 9 are listed below, in um from the
+south-west corner of the die.
 
 ================  ===================  ==========================  ======================
 Pins              Edge                 Allowed span                Run 9
@@ -145,20 +146,80 @@ RTL ``scan_out`` is tied to 0.
 7 Hand-off views
 ================
 
-The views below are delivered for the base and for revision B.
+7.1 Views
+---------
 
-================  ==========================================================
-View              Content
-================  ==========================================================
-GDS               final layout
-LEF abstract      outline, pins, routing obstructions on M1 to M7, supply
-                  pins on M8 and M9
-Liberty           one timing model for each corner (SS, TT, FF), each
-                  written in a session of its own corner
-Netlist           final Verilog netlist with scan chains and clock tree
-SPEF              parasitics extracted from the final layout
-SDC               constraints of modes ``func`` and ``shift``, with the
-                  port budgets of the revision
-================  ==========================================================
+The views of each revision are built from its routed database and are not
+kept in the repository. Each revision has its own make target and folder, as
+listed below. ``make handoff-revb`` reads the database that ``make revb``
+builds from the base, and stops with a message where that database does not
+exist. ``make signoff`` builds the base's views.
 
-The pin order of section 2 is the order in the LEF abstract of each revision.
+==========  =====================  ======================  ======================================
+Revision    Command                Folder                  Constraints
+==========  =====================  ======================  ======================================
+Base        ``make handoff``       ``build/handoff/base``  ``constraints/func.sdc``, ``shift.sdc``
+B           ``make handoff-revb``  ``build/handoff/revb``  ``eco/func.sdc``, ``shift.sdc``
+==========  =====================  ======================  ======================================
+
+Each folder contains the files below.
+
+==============================  ==================================================
+File                            Content
+==============================  ==================================================
+``kyneton_rtw.gds``             final layout
+``kyneton_rtw.lef``             LEF abstract: outline, signal pins, supply pins
+                                on M8 and M9, and obstructions over the whole
+                                outline on M1 to M9 and the threshold-voltage
+                                implant layers
+``kyneton_rtw_slow.lib``,       timing model of the SS, TT and FF corner, each
+``_typ.lib``, ``_fast.lib``     written in a session of its own corner from the
+                                revision's ``func.sdc``
+``kyneton_rtw_slow.spef``,      parasitics extracted from the final layout, one
+``_typ.spef``, ``_fast.spef``   file for each corner
+``kyneton_rtw.v``               final Verilog netlist with scan chains and clock
+                                tree, without fill and tap cells
+``func.sdc``, ``shift.sdc``     constraints of modes ``func`` and ``shift``, with
+                                the port budgets of the revision
+``kyneton_rtw_pins.csv``        pin-order table (section 7.2)
+==============================  ==================================================
+
+Revision B's constraint files read the base's by a path relative to their own
+folder. Their hand-off copies have the base's file written in place of that
+line, so that each stands alone, and the timing models are made from these
+copies. The constraints of both revisions take the port budgets from the
+mean clock arrival at the registers, through the procedure
+``at_mean_arrival`` that they source from the sign-off installation
+(``/opt/signoff/sdc.tcl``). The top level needs that file to read them.
+
+The timing models are written without the driving cell of the inputs,
+because the model would otherwise count the clock pin's driver into every
+arc and show hold at the top level better than flat timing does. Each model
+carries the clock tree's latency, with no source latency.
+
+7.2 Pin-order table
+-------------------
+
+The pin-order table is written from the routed database of each revision
+(``flow/scripts/handoff_pins.tcl``). It holds one row for each signal pin,
+sorted by edge in the order north, east, south, west, and then by position
+along the edge. The supply pins are the M8 and M9 straps over the whole
+block, stand on no edge, and are not listed. The script writes no table
+where a signal pin has no shape or several, or touches more or fewer than one
+edge of the die. The columns are listed below.
+
+===============  ===========================================================
+Column           Content
+===============  ===========================================================
+``pin``          port name with its bit index
+``direction``    ``input`` or ``output``
+``edge``         ``north``, ``east``, ``south`` or ``west``
+``position_um``  centre of the pin shape along its edge, in um from the
+                 south-west corner of the die (x on the north and south
+                 edges, y on the east and west edges)
+``layer``        metal layer of the pin shape
+===============  ===========================================================
+
+On run 9's database the table lists 328 signal pins: 124 on the north edge,
+69 on the east, 72 on the south and 63 on the west. Every row agreed in
+position and layer with the pin in the LEF abstract of the same run.
