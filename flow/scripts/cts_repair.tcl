@@ -18,6 +18,13 @@ source $::env(FUNC_SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
+# The reset pins are asynchronous in the functional mode, whose SDC takes
+# their hold off. In shift mode the synchronizers are bypassed and both pins
+# are timed with a zero minimum delay, and run 11 missed hold from rst_n to
+# the first synchronizer stage by 6.8 ps at FF. The flow times their hold,
+# so that repair covers that mode too.
+unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
+
 # ============================================================================
 # Root buffers
 # ============================================================================

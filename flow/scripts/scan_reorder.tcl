@@ -57,15 +57,29 @@ dict for {index chain} $chains {
     set head $next
   }
 
+  # Only cells whose output serves scan_out alone move with the chain's end.
+  # A repair buffer on the way may also drive logic (run 11 moved one that
+  # fed back into its own flop, and equivalence failed), so the walk stops
+  # at the first net with another load.
   set sink [$block findBTerm "scan_out\[$index\]"]
   set net  [$sink getNet]
   for {set depth 0} {$depth < 8} {incr depth} {
     set inst [[$net getFirstOutput] getInst]
     if {[$inst findITerm SI] ne "NULL"} break
+    set loads [llength [lmap iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]]
+    if {$loads + [$net getBTermCount] > 1} break
     set sink [lindex [input_pins $inst] 0]
     set net  [$sink getNet]
   }
-  if {[$inst findITerm SI] eq "NULL" || $next ne "found"} {
+  set driver [[$net getFirstOutput] getInst]
+  for {set depth 0} {$depth < 8 && [$driver findITerm SI] eq "NULL"} {incr depth} {
+    set driver [[[lindex [input_pins $driver] 0] getNet] getFirstOutput]
+    set driver [$driver getInst]
+  }
+  if {[$driver findITerm SI] eq "NULL" || $next ne "found"} {
     utl::error FLW 941 "chain $index: its ends were not found from scan_in and scan_out"
   }
   dict set ends $index [list $head $sink]
@@ -171,6 +185,38 @@ foreach {clock first count} $chain_plan {
 # Stitch
 # ============================================================================
 
+# The source of every input pin other than a scan input, traced back
+# through buffers and inverters to a flop, gate or port, to prove below that
+# the restitch leaves the logic as it was
+proc source_of {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst   [$driver getInst]
+    set inputs [input_pins $inst]
+    if {[[$inst getMaster] isSequential] || [llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return [$net getName]
+}
+
+proc logic_drivers {} {
+  set drivers [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getMTerm] getName] eq "SI" && [$inst findITerm SE] ne "NULL"} continue
+      dict set drivers "[$inst getName]/[[$iterm getMTerm] getName]" [source_of [$iterm getNet]]
+    }
+  }
+  return $drivers
+}
+set drivers_before [logic_drivers]
+
 # Every scan input is taken off its old net first. Buffers that only served
 # the old order (hold and repair buffers on scan paths) are removed.
 set old_nets {}
@@ -228,6 +274,33 @@ foreach net [lsort -unique $old_nets] {
     incr removed
     set net $next
   }
+}
+
+# The cells from each chain's moved end to scan_out change source by design
+set moved_ends {}
+dict for {index ending} $ends {
+  set sink [lindex $ending 1]
+  while {[string match *dbITerm* $sink]} {
+    set inst [$sink getInst]
+    lappend moved_ends "[$inst getName]/[[$sink getMTerm] getName]"
+    set output [[$inst getFirstOutput] getNet]
+    set loads  [lmap iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]
+    if {[llength $loads] != 1} break
+    set sink [lindex $loads 0]
+  }
+}
+set changed 0
+dict for {pin driver} [logic_drivers] {
+  if {[dict exists $drivers_before $pin] && [dict get $drivers_before $pin] ne $driver && $pin ni $moved_ends} {
+    utl::warn FLW 945 "$pin: driven by $driver, was [dict get $drivers_before $pin]"
+    incr changed
+  }
+}
+if {$changed} {
+  utl::error FLW 946 "the restitch changed the drivers of $changed logic pins"
 }
 
 # ============================================================================
