@@ -67,7 +67,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # about 6 mV of it between the M7 straps and the pins, with M5 at a 2.16 um
 # pitch and M6 and M7 0.544 um wide at 2.7 and 5.4 um. With only the SRAMs
 # drawing current and the grid fed at its pins, the drop to the worst SRAM
-# fell from 3.9 to 1.8 mV with the straps below.
+# fell from 3.9 to 1.8 mV with straps of 0.8 um at a 2.7 um pitch. Those
+# broke the deck's 640 nm maximum width of M6 and M7 (M6.W.2, M7.W.2, seen
+# at sign-off in run 11), so the same metal is laid as 0.544 um straps at a
+# 1.8 um pitch. A width of a multiple of 64 nm breaks M6.W.3 and M7.W.3.
 set sram_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -79,8 +82,8 @@ define_pdn_grid -name sram -macro -cells [lsort -unique $sram_masters] -voltage_
   -halo {0 0 0 0}
 
 add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 1.08 -offset 0.300
-add_pdn_stripe -grid sram -layer M6 -width 0.800 -spacing 0.550 -pitch 2.7  -offset 0.300
-add_pdn_stripe -grid sram -layer M7 -width 0.800 -spacing 0.550 -pitch 2.7  -offset 0.300
+add_pdn_stripe -grid sram -layer M6 -width 0.544 -spacing 0.356 -pitch 1.8  -offset 0.300
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.356 -pitch 1.8  -offset 0.300
 
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
