@@ -98,6 +98,18 @@ block balances with the neighbouring port blocks. The Liberty views give the
 latency of each clock to its port registers. In mode ``shift`` both clocks run
 at 100 MHz.
 
+The top level balances the port blocks to the insertion delay below, measured
+by the project's own check on run 11's routed database with its extracted
+parasitics, from the clock port to every register and SRAM clock pin. Both
+revisions have the same tree.
+
+======  ========  ========  ========  =======
+Corner  Earliest  Mean      Latest    Skew
+======  ========  ========  ========  =======
+SS      263.2 ps  287.6 ps  323.4 ps  60.2 ps
+FF      157.7 ps  173.0 ps  203.8 ps  46.2 ps
+======  ========  ========  ========  =======
+
 4 Resets and asynchronous inputs
 ================================
 

@@ -22,6 +22,7 @@ Run   Record                      Stage         Commit     WNS      TNS       Ho
 8     `first_gds`_                GDS           4f7171f    -32.9    -738.7    +7.1      0      0        9,682
 9     `grid_and_margins`_         GDS           0ca505f    +7.4     0         +7.2      0      0        9,692
 10    `clock_and_scan_trials`_    global route  448e188    +31.9    0         +15.0     0      n/a      not recorded
+11    `clean_signoff`_            GDS           448e188    +22.6    0         -6.8      0      22       9,391
 12    `routed_eco`_               ECO, route    12db396    +16.0    0         +10.0     n/a    n/a      not recorded
 ====  ==========================  ============  =========  =======  ========  ========  =====  =======  ==========================
 
@@ -42,7 +43,11 @@ hold and area are sign-off's, from extracted parasitics, and its DRC figure
 is the detailed router's count after its last iteration. KLayout's DRC deck
 and LVS passed on its GDS. Run 9's figures are also sign-off's. Run 10 is a
 set of clock-tree trials on run 9's placement; its figures are those of
-trial B at global routing, with global-route parasitics. Run 12 is an ECO on
+trial B at global routing, with global-route parasitics. Run 11 was one
+``make signoff`` from a clean checkout. Its figures are sign-off's, its hold
+figure is that of shift mode at FF (functional mode +4.1 ps), and its DRC
+figure is the sign-off deck's count of errors beyond a stock block's (the
+router left none). Run 12 is an ECO on
 run 9's final database, whose detailed routing was stopped in its first
 iteration. Its slack figures are estimates, from run 9's extracted
 parasitics with the 22 changed nets taken from global routing.
@@ -57,4 +62,5 @@ parasitics with the 22 changed nets taken from global routing.
 .. _first_gds: first_gds.rst
 .. _grid_and_margins: grid_and_margins.rst
 .. _clock_and_scan_trials: clock_and_scan_trials.rst
+.. _clean_signoff: clean_signoff.rst
 .. _routed_eco: routed_eco.rst
