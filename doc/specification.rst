@@ -1000,24 +1000,29 @@ Quantity          Flow aim    Reason
 ================  ==========  ================================================
 Skew              55 ps       set at the tree (placement estimate). Skew grew
                               by 8.6 ps from that estimate to the routed tree
-                              in run 9, and revision B hangs moved flops on
+                              in run 9 and by 1.6 ps in run 11 (58.6 to 60.2
+                              ps), and revision B hangs moved flops on
                               existing leaves, which takes up to one leaf's
-                              spread of arrivals. The routed tree aims at or
-                              below 70 ps, 10 ps under the limit. Where it
-                              misses the aim, revision B moves no flop
-                              (section 18.5).
-Insertion delay   350 ps      no margin of its own. Run 9 lost 6.4 ps from
-                              the tree's estimate to the routed tree.
+                              spread of arrivals. The routed tree must stay at
+                              or below 70 ps, 10 ps under the limit.
+Insertion delay   350 ps      no margin of its own. Runs 9 and 11 lost 6.4
+                              and 7.8 ps from the tree's estimate to the
+                              routed tree.
 Clock slew        60 ps       leaves of at most 24 registers within 40 um
-                              (step 2), about 12 ps under the limit at TT
-                              when judged at global routing.
+                              (step 2). Run 11 read 57.0 ps at TT on the
+                              far pins of a leaf of 24 registers over 33 x
+                              20 um, 3 ps under the limit.
 Hold              +15 ps      repair target at the tree and at global
-                              routing. Run 9 repaired to 15 ps and signed off
-                              at +7.2 ps, so extraction took about 8 ps. The
-                              rest is kept for the top level, which times
-                              the block flat with its own clock balance.
+                              routing. Run 9 signed off at +7.2 ps and run
+                              11 at +4.1 ps (functional mode at FF, into a
+                              walk-cache SRAM's data pin), so extraction took
+                              8 to 11 ps. What is left is kept for the top
+                              level, which times the block flat with its own
+                              clock balance, and run 11 left less than the
+                              7 ps that run 9 did.
 Setup             +40 ps      repair target at global routing. Run 9 went
-                              from +38.9 ps there to +7.4 ps at sign-off.
+                              from +38.9 ps there to +7.4 ps at sign-off, and
+                              run 11 from +39.0 to +22.6 ps.
 ================  ==========  ================================================
 
 15 Power grid
