@@ -99,15 +99,15 @@ latency of each clock to its port registers. In mode ``shift`` both clocks run
 at 100 MHz.
 
 The top level balances the port blocks to the insertion delay below, measured
-by the project's own check on run 11's routed database with its extracted
+by the project's own check on run 13's routed database with its extracted
 parasitics, from the clock port to every register and SRAM clock pin. Both
 revisions have the same tree.
 
 ======  ========  ========  ========  =======
 Corner  Earliest  Mean      Latest    Skew
 ======  ========  ========  ========  =======
-SS      263.2 ps  287.6 ps  323.4 ps  60.2 ps
-FF      157.7 ps  173.0 ps  203.8 ps  46.2 ps
+SS      257.8 ps  285.8 ps  319.7 ps  61.9 ps
+FF      155.0 ps  171.6 ps  200.8 ps  45.8 ps
 ======  ========  ========  ========  =======
 
 4 Resets and asynchronous inputs

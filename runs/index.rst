@@ -24,6 +24,8 @@ Run   Record                      Stage         Commit     WNS      TNS       Ho
 10    `clock_and_scan_trials`_    global route  448e188    +31.9    0         +15.0     0      n/a      not recorded
 11    `clean_signoff`_            GDS           448e188    +22.6    0         -6.8      0      22       9,391
 12    `routed_eco`_               ECO, route    12db396    +16.0    0         +10.0     n/a    n/a      not recorded
+13    `closure_signoff`_          GDS           2ce8df6    +16.4    0         +0.9      0      0        9,382
+14    `revb_trial`_               ECO, route    a87e8e7    n/a      n/a       n/a       n/a    n/a      not recorded
 ====  ==========================  ============  =========  =======  ========  ========  =====  =======  ==========================
 
 Slack at placement is with ideal clocks and placement parasitics, and the hold
@@ -50,7 +52,10 @@ figure is the sign-off deck's count of errors beyond a stock block's (the
 router left none). Run 12 is an ECO on
 run 9's final database, whose detailed routing was stopped in its first
 iteration. Its slack figures are estimates, from run 9's extracted
-parasitics with the 22 changed nets taken from global routing.
+parasitics with the 22 changed nets taken from global routing. Run 13 was
+one ``make signoff`` from a clean checkout with the fixes of run 11's
+misses; its figures are sign-off's. Run 14 is revision B on run 13's base,
+whose detailed routing did not finish; its port figures are in its record.
 
 .. _first_synthesis: first_synthesis.rst
 .. _trial_placement: trial_placement.rst
@@ -64,3 +69,5 @@ parasitics with the 22 changed nets taken from global routing.
 .. _clock_and_scan_trials: clock_and_scan_trials.rst
 .. _clean_signoff: clean_signoff.rst
 .. _routed_eco: routed_eco.rst
+.. _closure_signoff: closure_signoff.rst
+.. _revb_trial: revb_trial.rst

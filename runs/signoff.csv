@@ -1,17 +1,17 @@
 name,figure,value
 kyneton_rtw,bench_hit_latency_cycles,7
 kyneton_rtw,bench_hit_lookups_per_kcycle,1000
-kyneton_rtw,cell_area_um2,9391.49
+kyneton_rtw,cell_area_um2,9382.24
 kyneton_rtw,core_area_um2,23377
 kyneton_rtw,die_area_um2,24056.2
 kyneton_rtw,die_aspect,1.50021
 kyneton_rtw,excepted_endpoints,2284
 kyneton_rtw,exceptions,14
-kyneton_rtw,hold_slack_ns,-0.006781
+kyneton_rtw,hold_slack_ns,0.000926
 kyneton_rtw,max_delays_ns,1
 kyneton_rtw,period_ns,1.111
-kyneton_rtw,power_mw,65.1839
-kyneton_rtw,setup_slack_ns,0.022561
+kyneton_rtw,power_mw,65.1666
+kyneton_rtw,setup_slack_ns,0.016376
 kyneton_rtw,synth_cells,63191
-kyneton_rtw,timed_endpoints,42422
-kyneton_rtw,wire_length_um,475219
+kyneton_rtw,timed_endpoints,42426
+kyneton_rtw,wire_length_um,479064
