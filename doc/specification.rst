@@ -1013,13 +1013,13 @@ Clock slew        60 ps       leaves of at most 24 registers within 40 um
                               far pins of a leaf of 24 registers over 33 x
                               20 um, 3 ps under the limit.
 Hold              +15 ps      repair target at the tree and at global
-                              routing. Run 9 signed off at +7.2 ps and run
-                              11 at +4.1 ps (functional mode at FF, into a
-                              walk-cache SRAM's data pin), so extraction took
-                              8 to 11 ps. What is left is kept for the top
-                              level, which times the block flat with its own
-                              clock balance, and run 11 left less than the
-                              7 ps that run 9 did.
+                              routing. Run 9 signed off at +7.2 ps, run 11
+                              at +4.1 ps (into a walk-cache SRAM's data pin)
+                              and run 13 at +0.9 ps (from ``scan_in[2]`` to
+                              its chain's first scan input), so extraction
+                              took 8 to 14 ps. What is left is meant for the
+                              top level, which times the block flat with its
+                              own clock balance, and run 13 left almost none.
 Setup             +40 ps      repair target at global routing. Run 9 went
                               from +38.9 ps there to +7.4 ps at sign-off, and
                               run 11 from +39.0 to +22.6 ps.
