@@ -25,17 +25,17 @@ Each group of pins is placed by the flow's pin placer within the span that
 the floorplan allows it, and the placer orders the pins within the span to
 shorten their wires. Buses are therefore not in bit order, and the order of
 each revision is the one in its pin-order table (section 7.2). The spans
-allowed and the spans taken in run 9 are listed below, in um from the
-south-west corner of the die.
+allowed and the spans taken in run 13 (the base's pin-order table) are
+listed below, in um from the south-west corner of the die.
 
 ================  ===================  ==========================  ======================
-Pins              Edge                 Allowed span                Run 9
+Pins              Edge                 Allowed span                Run 13
 ================  ===================  ==========================  ======================
-``req_*``         west                 1.1 to 77.6                 63.8 to 77.5
+``req_*``         west                 1.1 to 77.6                 57.8 to 77.5
 ``resp_*``        east                 1.1 to 84.1                 77.5 to 84.0
-``tbl_*``         north                95.0 to 188.9               95.0 to 188.8
+``tbl_*``         north                95.0 to 188.9               95.1 to 188.8
 ``clk``           south                94.5 to 95.5                94.6
-other             south                10.5 to 179.5, by group     10.5 to 136.0
+other             south                10.5 to 179.5, by group     10.5 to 135.9
 ================  ===================  ==========================  ======================
 
 Revision B moves the 124 table-port pins to the northern third of the east
@@ -139,11 +139,14 @@ pitch for each of VDD and VSS. Signals use M1 to M7 only. The IR-drop limit of
 2% of each rail is judged on the assumption that the top level feeds each rail
 from bumps on a 50 um pitch, and that each bump feeds the block as its 16 um
 pad footprint over the M9 straps it covers. With a single feed point for each
-bump the limit is not met. Sign-off of run 8 read 2.16% on VDD and 1.61% on
-VSS at the slow corner (0.63 V), with the workload's power and each SRAM
-counted at 3 mW (Kyneton-RTW specification, section 15.2). The drop is counted
-from the pads down. Any drop that the top level adds above the block's M9
-straps adds to it, so the top level must share the 2% between the levels.
+bump the limit is not met (sign-off of run 8 read 2.16% on VDD). Sign-off
+of run 13 read 1.44% on VDD and 1.20% on VSS at the slow corner (0.63 V),
+with the workload's power (65.2 mW) and each SRAM counted at 3 mW
+(Kyneton-RTW specification, section 15.2). The drop is counted from the
+pads down, so the block takes 1.44% of the chip's 2% on VDD and 1.20% on
+VSS, and leaves the top level 0.56% and 0.80% for any drop that it adds
+above the block's M9 straps. Revision B moves no supply strap and changes
+the power by one resized buffer and 51 moved cells.
 
 6 Scan
 ======
@@ -165,7 +168,7 @@ The views of each revision are built from its routed database and are not
 kept in the repository. Each revision has its own make target and folder, as
 listed below. ``make handoff-revb`` reads the database that ``make revb``
 builds from the base, and stops with a message where that database does not
-exist. ``make signoff`` builds the base's views.
+exist. ``make signoff`` builds the views of both revisions.
 
 ==========  =====================  ======================  ======================================
 Revision    Command                Folder                  Constraints

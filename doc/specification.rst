@@ -1413,8 +1413,9 @@ each is taken only while the net still fails:
 These steps may add or resize at most 250 cells in all, which keeps the
 disturbed share below 1% with the moves. A net that still fails at that
 cap stands in the pending list with its figure, and a flop is moved only
-under section 18.5. The edit script holds none of these steps, since the
-trial on run 9 met the criteria without them.
+under section 18.5. The trial on run 9 met the criteria without them. On
+the final base it did not, and the edit script takes step 1 for one net
+(section 18.7).
 
 The trial below ran the ECO stage on run 9's database up to, and not
 including, detailed routing (``make revb-trial``): pins placed, cells moved
@@ -1589,3 +1590,36 @@ Routed skew, for a flop move         at most 70 ps in the base   74.0 ps, no
 
 A miss is closed by the fallback of section 18.3, and a flop is moved only
 under section 18.5.
+
+The final base is run 13's (commit 2ce8df6). Its trial and port timing ran
+first without the fallback (run 14), and missed one criterion: the table
+inputs kept +33.2 ps of setup at SS, at ``tbl_resp_valid``, whose BUFx2 port
+buffer (75.8 ps) and the NAND2x2 that it drives (104.5 ps) were the path's
+largest stages. Step 1 of the fallback then resized that port buffer one
+drive strength, to BUFx3, and no further step was needed. ``make revb``
+checks the criteria on the trial's timing (``revb-criteria``) before the
+ECO stage runs, and the check failed on run 14's figures. The figures of
+run 15's trial, with the fallback, are listed below (ps, from
+``eco/measure.tcl``, at SS and FF with run 13's SPEF; the changed nets
+estimated from placement).
+
+===================================  ==========================  ===============
+Criterion                            Bound                       Run 15 trial
+===================================  ==========================  ===============
+Table-port setup at SS, func         at least +40 ps             +53.9 ps
+                                                                 (``tbl_req_ready``)
+Table-port hold at SS and at FF,     at least +15 ps             +53.3 and +17.1 ps
+both modes                                                       (inputs, shift)
+Disturbed share, after fill          below 3%                    0.077%: 51 of
+                                                                 66,230 moved,
+                                                                 one also resized
+Routed skew, for a flop move         at most 70 ps in the base   61.9 ps; no flop
+                                                                 needed to move
+===================================  ==========================  ===============
+
+The same script reads the request inputs' hold at FF in mode ``shift`` as
+-2.8 ps (``req_tag[7]``) on the base as on the trial, since the ECO touches
+none of their cells or nets. Sign-off read no hold slack below +0.9 ps on
+the base (run 13), and this script reads hold lower than sign-off (on run 9,
+5.1 ps where sign-off read 7.2 ps), but the request inputs' hold margin is
+thin in both revisions.

@@ -22,7 +22,7 @@ ECO_STAGE_TCL  ?= flow/scripts/eco_route.tcl
 REVB_EDIT      := eco/revb_edit.tcl eco/revb_pins.tcl
 REVB_SDC       := eco/func.sdc eco/shift.sdc
 
-.PHONY: revb revb-trial revb-measure check-revb-budgets check-revb-budgets-fault
+.PHONY: revb revb-trial revb-measure revb-criteria revb-criteria-fault check-revb-budgets check-revb-budgets-fault
 
 # ============================================================================
 # ECO
@@ -34,7 +34,7 @@ REVB_SDC       := eco/func.sdc eco/shift.sdc
 # The trial and the port timing run on the same final base first, so that
 # the figures the ECO is judged by are the base's own.
 revb: $(FLOW_STAMPS)/final.done
-	$(MAKE) --no-print-directory revb-trial revb-measure
+	$(MAKE) --no-print-directory revb-trial revb-measure revb-criteria revb-criteria-fault
 	$(MAKE) --no-print-directory eco FLOW_VARIANT=$(REVB_VARIANT) FROM=$(FLOW_VARIANT) \
 	  ECO_EDIT_TCL=eco/revb_edit.tcl ECO_SDC=$(CURDIR)/eco/func.sdc ECO_THREADS=$(REVB_THREADS)
 
@@ -100,3 +100,49 @@ revb-measure:
 	           for (i = 1; i <= count; i++) { key = order[i]; \
 	             printf "%-18s %9s %9s %9s\n", key, value[key, "SS", "setup"], value[key, "SS", "hold"], value[key, "FF", "hold"] } }'; \
 	done
+
+# ============================================================================
+# Acceptance of the trial
+# ============================================================================
+
+# The criteria of the specification, section 18.7, on the trial's table-port
+# groups in both modes: setup at SS at least +40 ps, hold at SS and at FF at
+# least +15 ps. A missing result line fails, and so does a slack that is not
+# a number. The ECO stage runs only after this passes.
+REVB_CRITERIA_LOGS ?= $(foreach mode,func shift,$(foreach corner,slow fast,$(REVB_WORK)/measure/trial_$(mode)_$(corner).log))
+
+revb-criteria:
+	@awk -F'|' \
+	  'function check(what, value, bound) { \
+	     if (value !~ /^-?[0-9]+(\.[0-9]+)?$$/) { printf "FAIL  %s: no figure (%s)\n", what, value; bad++; return } \
+	     if (value + 0 < bound) { printf "FAIL  %s: %+.1f ps, bound %+.1f ps\n", what, value, bound; bad++ } \
+	     else printf "PASS  %s: %+.1f ps, bound %+.1f ps\n", what, value, bound } \
+	   FNR == 1 { mode = FILENAME; sub(/.*trial_/, "", mode); sub(/_.*/, "", mode) } \
+	   /^result\|/ && $$3 ~ /^table (inputs|outputs)$$/ { \
+	     seen[$$2, $$3]++; \
+	     if ($$2 == "SS") check($$3 " setup at SS, " mode, $$4, 40); \
+	     check($$3 " hold at " $$2 ", " mode, $$5, 15) } \
+	   END { \
+	     for (c = 1; c <= 2; c++) for (g = 1; g <= 2; g++) { \
+	       corner = (c == 1) ? "SS" : "FF"; group = (g == 1) ? "table inputs" : "table outputs"; \
+	       if (seen[corner, group] != 2) { printf "FAIL  %s at %s: %d of 2 mode results\n", group, corner, seen[corner, group]; bad++ } } \
+	     print (bad ? "REVB CRITERIA FAIL" : "REVB CRITERIA PASS"); exit (bad ? 1 : 0) }' \
+	  $(REVB_CRITERIA_LOGS)
+
+# Run 14's trial, before the port buffer of tbl_resp_valid was resized, had
+# +33.2 ps of setup at SS on the table inputs. The fault lowers the table
+# inputs' setup figure of the trial's SS log to run 14's, below the bound,
+# and expects the check to fail on it alone.
+REVB_CRITERIA_FAULT := $(REVB_WORK)/criteria_fault
+
+revb-criteria-fault:
+	@rm -rf $(REVB_CRITERIA_FAULT) && mkdir -p $(REVB_CRITERIA_FAULT)
+	cp $(REVB_CRITERIA_LOGS) $(REVB_CRITERIA_FAULT)/
+	sed -i 's/^result|SS|table inputs|[^|]*|/result|SS|table inputs|33.2|/' $(REVB_CRITERIA_FAULT)/trial_func_slow.log
+	grep -q '^result|SS|table inputs|33.2|' $(REVB_CRITERIA_FAULT)/trial_func_slow.log
+	! $(MAKE) --no-print-directory revb-criteria \
+	  REVB_CRITERIA_LOGS="$(addprefix $(REVB_CRITERIA_FAULT)/,$(notdir $(REVB_CRITERIA_LOGS)))" \
+	  > $(REVB_CRITERIA_FAULT)/check.log 2>&1
+	cat $(REVB_CRITERIA_FAULT)/check.log
+	grep -q '^FAIL  table inputs setup at SS, func: +33.2 ps' $(REVB_CRITERIA_FAULT)/check.log
+	test "$$(grep -c '^FAIL' $(REVB_CRITERIA_FAULT)/check.log)" -eq 1

@@ -147,3 +147,46 @@ foreach column {1 2} label {base "revision B"} {
           [expr {[lindex $sorted 0 $column] / double($dbu)}] [expr {[lindex $sorted end $column] / double($dbu)}] \
           [expr {[lindex $sorted [expr {[llength $sorted] / 2}] $column] / double($dbu)}] [lindex $sorted end 0]]
 }
+
+# ============================================================================
+# Fallback: port buffers upsized
+# ============================================================================
+
+# Step 1 of the plan's fallback (specification, section 18.3) for the
+# table-port nets whose trial on the final base missed a criterion of
+# section 18.7. Each entry names the pin, the port buffer's master in the
+# base, and the master it takes, one drive strength up. On run 13's base the
+# moves left tbl_resp_valid at +33.2 ps of setup at SS, short of +40 ps
+# (run 14). Its BUFx2 port buffer (75.8 ps) and the NAND2x2 that it drives
+# (104.5 ps) were the path's largest stages. With BUFx3 the table inputs'
+# worst setup at SS rose to +53.9 ps, then at tbl_req_ready, with hold at FF
+# unchanged at +20.2 ps, so no further step was taken (run 15).
+set upsized_ports {
+  tbl_resp_valid BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L
+}
+
+set upsized 0
+foreach {pin from to} $upsized_ports {
+  set net [[$block findBTerm $pin] getNet]
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [repeater [$iterm getInst]]} {
+      lappend buffers [$iterm getInst]
+    }
+  }
+  if {[llength $buffers] != 1} {
+    error "revb: $pin drives [llength $buffers] buffers, one port buffer expected"
+  }
+  set buffer [lindex $buffers 0]
+  if {[[$buffer getMaster] getName] ne $from} {
+    error "revb: port buffer [$buffer getName] of $pin is [[$buffer getMaster] getName], $from expected"
+  }
+  set master [[ord::get_db] findMaster $to]
+  if {$master eq "NULL"} {
+    error "revb: no master $to"
+  }
+  $buffer swapMaster $master
+  puts "revb: port buffer [$buffer getName] of $pin resized from $from to $to"
+  incr upsized
+}
+puts "revb: $upsized port buffers resized"

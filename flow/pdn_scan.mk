@@ -6,7 +6,7 @@
 # The routed database by default; SCAN_DESIGN may name an earlier one
 SCAN_DESIGN  ?= $(FINAL_ODB)
 SCAN_CHAINS  ?= $(FLOW_RESULTS)/scan_chains.txt
-SCAN_WORK    := build/scan_flush
+SCAN_WORK    := build/scan_flush/$(FLOW_VARIANT)
 FAULT_CHAIN  := 3
 
 POWER_ODB    ?= $(FLOW_RESULTS)/2_floorplan.odb

@@ -3,7 +3,7 @@
 # Own checks of the targets that sign-off does not measure
 # ----------------------------------------------------------------------------
 
-CHECK_DIR       := build/checks
+CHECK_DIR       := build/checks/$(or $(FLOW_VARIANT),base)
 CHECK_RESULTS   := $(or $(FLOW_RESULTS),build/flow/results/asap7/kyneton_rtw/base)
 CHECK_OPENROAD  := openroad -no_init -no_splash -exit -threads 4
 CHECK_MAKE      := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
