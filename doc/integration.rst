@@ -80,11 +80,13 @@ response queue head and the table request register in the same cycle, and
 they are timed within the same budgets. No path runs through the block from an
 input pin to an output pin. Revision B's table port is not registered at its
 pins, because its registers stay in the north-east corner when its pins move
-to the east edge. On run 9's trial, its pins lay 44.9 to 126.7 um (median
-76.7 um) from the first logic beyond their buffers, against 13.5 to 108.7 um
-(median 32.5 um) at the base's pin places, measured along x and y. The table
-port keeps its 555 ps budget, and its worst setup slack on that trial was
-52.4 ps at SS.
+to the east edge. On the trial on run 13's base (run 15), its pins lay 34.3
+to 102.2 um (median 66.6 um) from the first logic beyond their buffers,
+against 1.8 to 98.2 um (median 9.8 um) at the base's pin places, measured
+along x and y. The table port keeps its 555 ps budget, and its worst setup
+slack on that trial was 53.9 ps at SS, with placement estimates on the
+changed nets; revision B has not been routed, so there is no extracted
+figure yet.
 
 3 Clocks
 ========

@@ -26,6 +26,7 @@ Run   Record                      Stage         Commit     WNS      TNS       Ho
 12    `routed_eco`_               ECO, route    12db396    +16.0    0         +10.0     n/a    n/a      not recorded
 13    `closure_signoff`_          GDS           2ce8df6    +16.4    0         +0.9      0      0        9,382
 14    `revb_trial`_               ECO, route    a87e8e7    n/a      n/a       n/a       n/a    n/a      not recorded
+15    `revb_eco`_                 ECO, route    3529ab6    n/a      n/a       n/a       n/a    n/a      not recorded
 ====  ==========================  ============  =========  =======  ========  ========  =====  =======  ==========================
 
 Slack at placement is with ideal clocks and placement parasitics, and the hold
@@ -56,6 +57,9 @@ parasitics with the 22 changed nets taken from global routing. Run 13 was
 one ``make signoff`` from a clean checkout with the fixes of run 11's
 misses; its figures are sign-off's. Run 14 is revision B on run 13's base,
 whose detailed routing did not finish; its port figures are in its record.
+Run 15 is revision B on run 13's base with the plan's fallback; its detailed
+routing stopped twice on DRT-1231 and was then stopped by hand, so it has
+no routed figures either.
 
 .. _first_synthesis: first_synthesis.rst
 .. _trial_placement: trial_placement.rst
@@ -71,3 +75,4 @@ whose detailed routing did not finish; its port figures are in its record.
 .. _routed_eco: routed_eco.rst
 .. _closure_signoff: closure_signoff.rst
 .. _revb_trial: revb_trial.rst
+.. _revb_eco: revb_eco.rst

@@ -1,0 +1,120 @@
+=========================================
+Run 15: revision B by ECO on run 13's base
+=========================================
+
+Run 15 ran ``make revb`` in a clone of commit 3529ab6 whose build folder
+held run 13's routed base (the flow inputs of the base are those of run 13,
+so no base stage ran again). It is run 14 with step 1 of the plan's
+fallback in the edit script and the trial's criteria checked before the
+ECO stage (specification, sections 18.3 and 18.7). Threads: 6 for the
+trial and the ECO stage (``REVB_THREADS``), one a session for the port
+timing.
+
+1 Trial and port timing
+=======================
+
+The edit placed the 124 table-port pins on M4 from 90.060 to 125.484 um on
+the east edge, moved 51 port cells on 48 table-port nets (38 output
+buffers, 10 input buffers, one hold buffer, one repair buffer and one
+inverter) and left 72 chains in place. It resized the port buffer of
+``tbl_resp_valid`` (``input295``) from BUFx2 to BUFx3::
+
+    revb: port buffer input295 of tbl_resp_valid resized from BUFx2_ASAP7_75t_L to BUFx3_ASAP7_75t_L
+    revb trial: fill     91051 in the base, 91064 after the refill, 90728 of them unchanged
+    revb trial: 51 of 66230 placed cells disturbed (0.077%), fill and 3336 taps and macros left out of both
+
+``make revb-measure`` timed the trial at SS and FF with run 13's SPEF and
+the changed nets estimated from placement (``eco/measure.tcl``). The worst
+slack of each port group is listed below, in ps, with run 14's trial
+(without the resize) beside it.
+
+==========================  ==============  ==============  ==============
+Group                       Base, B budget  Run 14 trial    Run 15 trial
+==========================  ==============  ==============  ==============
+Table inputs, setup SS      +41.5           +33.2           +53.9
+Table inputs, hold FF       +1.7            +20.2           +20.2
+Table outputs, setup SS     +234.1          +215.3          +215.3
+Request inputs, setup SS    +69.6           +69.6           +69.6
+Response outputs, setup SS  +291.6          +291.6          +291.6
+==========================  ==============  ==============  ==============
+
+``make revb-criteria`` then checked the criteria of the specification,
+section 18.7, on the trial's table-port groups in both modes, and passed
+(setup at SS +53.9 ps against +40; hold at least +17.1 ps, in mode
+``shift`` at FF, against +15). The same check failed on run 14's trial
+logs, at the table inputs' +33.2 ps, and its fault
+(``revb-criteria-fault``) failed as expected.
+
+In mode ``shift`` the script reads -2.8 ps of hold at FF at ``req_tag[7]``,
+on the base as on the trial; the ECO touches none of the request path.
+
+2 ECO stage
+===========
+
+The ECO stage (``flow/scripts/eco_route.tcl``) legalized the moved cells
+with every other cell locked, found 175 nets with changed pins and
+destroyed the wires of 171 of them (four had none), and handed them to the
+detailed router. The router did not finish. Its log shows, for each
+attempt, the violations after each iteration and where it stopped:
+
+=======  ==========  ===========  ===========  =========================================
+Attempt  Iteration   Violations   Wall time    Note
+=======  ==========  ===========  ===========  =========================================
+1        0           1,985        38:58
+1        1           854          34:25
+1        2           stopped      about 8      DRT-1231 on the SE pin of
+                                               ``u_miss/g_walker[4].u_walker/op_fill_limit[19]``
+2        0           2,858        33:20        the wires of that pin's net
+                                               (``net8794``, a scan-enable net) destroyed
+2        1           1,708        31:28
+2        2           stopped      about 10     DRT-1231 on ``u_config/u_inval/inv[21]``
+                                               (D) and ``u_lookup/u_sched/g2_op[97]`` (SE)
+3        0           stopped                   by hand at the start of its first iteration
+=======  ==========  ===========  ===========  =========================================
+
+The stage's third and last attempt would have taken another hour and a
+half to reach the iteration where both earlier attempts stopped, so it was
+stopped, and revision B has no routed database in run 15. None of the three
+pins belongs to a cell that the ECO moved or resized: the nearest disturbed
+cell to the first lies more than 5 um away. The router found an access
+point for every pin in its pin-access step (``#stdCellPinNoAp = 0``) and
+lost it only when its second iteration ripped up those nets' base wires.
+
+The violations that the iterations left are mostly metal spacing on M1 and
+M2, where no signal wire runs (M1 carries no wire length), and that part
+did not shrink from iteration 0 to iteration 1. After attempt 1's first
+iteration there were 278 on M1 and 539 on M2; after attempt 2's, 556 and
+1,078, exactly twice as many, in the same session after the first call
+had failed. The router does not clear these, so the stage as written
+would not have reached zero violations either.
+
+3 Probe of the violations
+=========================
+
+The stage was run once more as a probe, in a session of its own at 14
+threads, with the router stopped after iterations 0 and 1 and its report
+written (the stage's script with ``-droute_end_iter 1``, outside the
+repository). It repeated attempt 1's figures (1,985 and then 854
+violations) in 15 minutes an iteration, against 35 to 39 at six threads.
+The report names the nets of each violation:
+
+============================================================  =====
+Violations after iteration 1                                  Count
+============================================================  =====
+M1 and M2 spacing of a clock-tree net (a clock gate's output,   817
+a branch's first net, the roots of ``clk`` and ``ring_clk``)
+against a rail, a signal net or a cell
+Table-port nets (cut spacing, end-of-line, shorts)              32
+Other signal nets (two shorts on M2, three cut spacings)        5
+============================================================  =====
+
+Of the 817, 709 lie at the clock gates of the bank entries, the walkers and
+the configuration unit, on the nets from each ICGx3 output to the first
+buffer of its branch (such as ``g_entry[12].gated_clk`` and
+``clknet_0_..._gated_clk``), and most of the others at the window clock
+gates of the register file and at the roots. The ECO touched none of these
+nets. They carry the tree's non-default rules (``CTS_NDR_*``, 119 rules in
+the base), and KLayout's deck passed the same wires in run 13's sign-off.
+The router flags the base's own clock wires, and its first iteration
+cleared none of these flags. Whether the rules are the cause, and whether
+DRT-1231 follows from the same rip-ups, is not settled by this probe.
