@@ -6,7 +6,7 @@
 REVB_VARIANT   := revb
 REVB_RESULTS   := $(FLOW_WORK)/results/asap7/kyneton_rtw/$(REVB_VARIANT)
 REVB_WORK      := build/eco
-REVB_THREADS   := 6
+REVB_THREADS   := 14
 
 # The base's routed database and its parasitics, whatever variant is being
 # built. Another routed database can stand in for a trial (REVB_BASE_ODB=...

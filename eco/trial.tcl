@@ -35,7 +35,16 @@ proc remove_fillers {args} {
 rename detailed_route {}
 
 proc detailed_route {args} {
-  upvar #0 instances_before before block block changed changed base_fill base_fill
+  upvar #0 instances_before before block block changed changed base_fill base_fill rule_nets rule_nets
+
+  # The stage takes the clock nets' non-default rules off for the router
+  # alone; the trial's database keeps them
+  if {[info exists rule_nets]} {
+    foreach entry $rule_nets {
+      lassign $entry net rule
+      $net setNonDefaultRule $rule
+    }
+  }
 
   # Fill step
   filler_placement $::env(FILL_CELLS)

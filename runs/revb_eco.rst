@@ -2,9 +2,11 @@
 Run 15: revision B by ECO on run 13's base
 =========================================
 
-Run 15 ran ``make revb`` in a clone of commit 3529ab6 whose build folder
-held run 13's routed base (the flow inputs of the base are those of run 13,
-so no base stage ran again). It is run 14 with step 1 of the plan's
+Run 15 ran ``make revb`` in a clone of commit c7c24e2 with
+``eco/eco.mk`` and ``eco/revb_edit.tcl`` as committed in 3529ab6 (the
+other files that 3529ab6 changes take no part in ``make revb``), and with
+run 13's routed base in its build folder (the flow inputs of the base are
+those of run 13, so no base stage ran again). It is run 14 with step 1 of the plan's
 fallback in the edit script and the trial's criteria checked before the
 ECO stage (specification, sections 18.3 and 18.7). Threads: 6 for the
 trial and the ECO stage (``REVB_THREADS``), one a session for the port
@@ -116,5 +118,24 @@ gates of the register file and at the roots. The ECO touched none of these
 nets. They carry the tree's non-default rules (``CTS_NDR_*``, 119 rules in
 the base), and KLayout's deck passed the same wires in run 13's sign-off.
 The router flags the base's own clock wires, and its first iteration
-cleared none of these flags. Whether the rules are the cause, and whether
-DRT-1231 follows from the same rip-ups, is not settled by this probe.
+cleared none of these flags.
+
+Each of the three pins of the DRT-1231 stops lies close to one of these
+flags: the SE pin in walker 4 is 3.5 um from flags on the root nets
+``clk_regs`` and ``clknet_0_clk_regs``, ``u_config/u_inval/inv[21]`` is
+1.6 um from one on ``clknet_0_u_config/u_regs/table_base_clk``, and
+``u_lookup/u_sched/g2_op[97]`` is 2.6 um from one on walker 2's gated clock
+(centres of the flag and the cell, along x and y). The router rips up the
+windows around flags that it cannot clear, iteration after iteration, so
+the stops may follow from the same flags. That, and whether the
+non-default rules are their cause, is not settled by this probe.
+
+4 Not done
+==========
+
+Revision B has no routed database, so its final stage, GDS, sign-off, own
+checks, scan flush and hand-off views did not run, and no worst path after
+the ECO can be given. ``make signoff`` with both revisions was not run from
+a clean checkout. The base's sign-off with ``--release`` was run in a
+checkout of commit c7c24e2 on run 13's databases and gave SIGNOFF PASS
+(29 checks); revision B's was not run.
