@@ -127,8 +127,23 @@ flags: the SE pin in walker 4 is 3.5 um from flags on the root nets
 ``u_lookup/u_sched/g2_op[97]`` is 2.6 um from one on walker 2's gated clock
 (centres of the flag and the cell, along x and y). The router rips up the
 windows around flags that it cannot clear, iteration after iteration, so
-the stops may follow from the same flags. That, and whether the
-non-default rules are their cause, is not settled by this probe.
+the stops may follow from the same flags.
+
+A second probe, the same but with the non-default rules taken off every
+net before the router ran (241 nets), gave these counts:
+
+==========  ==================  ======================  ==========
+Iteration   Violations          M1 and M2 spacing       Wall time
+==========  ==================  ======================  ==========
+0           1,171               0 and 10                5:52
+1           31                  none (8 shorts on M2)   7:18
+==========  ==================  ======================  ==========
+
+The flags at the clock nets thus come from their rules, and the violations
+left after iteration 1 fell from 854 to 31. The ECO stage now takes the
+rules off for the router's run, puts them back afterwards, and fails if the
+wire of any clock net or any net that had a rule has changed (commit
+235d19d).
 
 4 Not done
 ==========

@@ -27,7 +27,7 @@ FOURSTATE_FLAGS := -g2012 -s fourstate_tb
 
 OWN_CHECKS      := check-floorplan-final check-clock-tree check-slvt fourstate \
                    check-clock-tree-fault check-slvt-fault fourstate-fault \
-                   $(if $(REVB_CHECK),check-revb-budgets check-revb-budgets-fault check-revb-floorplan-fault)
+                   $(if $(REVB_CHECK),check-revb-budgets check-revb-budgets-fault check-revb-floorplan-fault eco-shapes-fault)
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -181,3 +181,19 @@ fourstate-fault:
 	$(call fourstate_run,$(FOURSTATE_FAULT),$(addprefix $(FOURSTATE_FAULT)/,$(FOURSTATE_RTL)))
 	@grep -q '^FOURSTATE FAIL' $(FOURSTATE_FAULT)/sim.log
 	@grep -q '^unknown resp_valid' $(FOURSTATE_FAULT)/sim.log
+
+# ============================================================================
+# ECO stage
+# ============================================================================
+
+# The ECO stage's clock-wire check (flow/scripts/eco_shapes.tcl) on a
+# deliberately changed clock wire of the base's routed database
+ECO_SHAPES_ODB ?= build/flow/results/asap7/kyneton_rtw/base/6_final.odb
+
+.PHONY: eco-shapes-fault
+eco-shapes-fault:
+	@mkdir -p $(CHECK_DIR)/eco_shapes_fault
+	FAULT_ODB=$(ECO_SHAPES_ODB) $(CHECK_OPENROAD) flow/scripts/eco_shapes_fault.tcl \
+	  > $(CHECK_DIR)/eco_shapes_fault/check.log 2>&1
+	grep -E '^(Deliberate fault|changed:)' $(CHECK_DIR)/eco_shapes_fault/check.log
+	grep -q '^ECO SHAPES FAULT CAUGHT' $(CHECK_DIR)/eco_shapes_fault/check.log

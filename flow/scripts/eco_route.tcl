@@ -5,6 +5,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] eco_shapes.tcl]
 
 set threads [expr {[env_var_exists_and_non_empty ECO_THREADS] ? $::env(ECO_THREADS) : 6}]
 set_thread_count $threads
@@ -191,6 +192,15 @@ set instances_before [instance_state]
 set nets_before      [net_state]
 set wires_before     [wire_state]
 
+# Clock nets and nets with a non-default rule, whose shapes must not change
+set held_nets {}
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] != "NULL" } {
+    lappend held_nets $net
+  }
+}
+set held_before      [wire_shapes $held_nets]
+
 # Every resized, added or moved cell makes the global router mark its nets,
 # and the router removes their wires when it next updates them, in the
 # resizer or at -end_incremental. Without incremental mode the resizer
@@ -266,7 +276,8 @@ utl::info FLW 956 "[llength $reroute] nets to route, [expr {[llength $reroute] -
 # same first iteration flagged no M1 spacing and ran in 6 minutes instead of
 # 15 at 14 threads. The ECO reroutes no clock net, so the rules are taken off
 # for the router's run and put back afterwards, and the stage fails below if
-# the wire of any net that had a rule, or of any clock net, has changed.
+# the shapes of any clock net's wire, or of any net that had a rule, have
+# changed.
 set rule_nets {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
@@ -379,20 +390,11 @@ dict for {name sum} $wires_before {
   }
 }
 
-# Clock nets and nets with a non-default rule keep their wires
-set held [dict create]
-foreach entry $rule_nets {
-  dict set held [[lindex $entry 0] getName] 1
-}
-foreach net [$block getNets] {
-  if { [$net getSigType] eq "CLOCK" } {
-    dict set held [$net getName] 1
-  }
-}
+# Clock nets and nets with a non-default rule keep the shapes of their wires
+set held_after [wire_shapes $held_nets]
 set clock_changed {}
-foreach name [dict keys $held] {
-  if { ![dict exists $wires_before $name] || ![dict exists $wires_after $name]
-       || [dict get $wires_before $name] ne [dict get $wires_after $name] } {
+dict for {name shapes} $held_before {
+  if { $shapes ne [dict get $held_after $name] } {
     lappend clock_changed $name
   }
 }
@@ -432,8 +434,8 @@ puts $report [format "%-32s %d" "Nets with changed pins"          [llength $chan
 puts $report [format "%-32s %d" "Nets rerouted"                   [llength $reroute]]
 puts $report [format "%-32s %d" "Nets rerouted after DRT-1231"    [llength $access_rerouted]]
 puts $report [format "%-32s %d" "Other nets whose wires changed"  $disturbed_wires]
-puts $report [format "%-32s %d" "Clock nets held"                 [dict size $held]]
-puts $report [format "%-32s %d" "Clock nets whose wires changed"  [llength $clock_changed]]
+puts $report [format "%-32s %d" "Clock nets held"                 [llength $held_nets]]
+puts $report [format "%-32s %d" "Clock nets with changed shapes"  [llength $clock_changed]]
 puts $report [format "%-32s %d" "Routing violations left"         $violations]
 puts $report [format "%-32s %d" "Open signal nets"                [llength [unrouted_nets]]]
 puts $report ""
@@ -451,7 +453,7 @@ foreach name $clock_changed {
 close $report
 
 if { [llength $clock_changed] > 0 } {
-  utl::error FLW 961 "[llength $clock_changed] clock nets changed their wires: [lrange $clock_changed 0 9]"
+  utl::error FLW 961 "[llength $clock_changed] clock nets changed the shapes of their wires: [lrange $clock_changed 0 9]"
 }
 
 if { $violations > 0 } {
