@@ -83,10 +83,11 @@ pins, because its registers stay in the north-east corner when its pins move
 to the east edge. On the trial on run 13's base (run 15), its pins lay 34.3
 to 102.2 um (median 66.6 um) from the first logic beyond their buffers,
 against 1.8 to 98.2 um (median 9.8 um) at the base's pin places, measured
-along x and y. The table port keeps its 555 ps budget, and its worst setup
+along x and y. The table port keeps its 555 ps budget. Its worst setup
 slack on that trial was 53.9 ps at SS, with placement estimates on the
-changed nets; revision B has not been routed, so there is no extracted
-figure yet.
+changed nets, and on the routed revision B 58.8 ps at SS
+(``tbl_req_ready``), with the flow's extraction. Its worst hold slack at FF
+there is 10.9 ps (``tbl_resp_data[44]``), against 1.7 ps in the base.
 
 3 Clocks
 ========
@@ -103,7 +104,9 @@ at 100 MHz.
 The top level balances the port blocks to the insertion delay below, measured
 by the project's own check on run 13's routed database with its extracted
 parasitics, from the clock port to every register and SRAM clock pin. Both
-revisions have the same tree.
+revisions have the same tree; on revision B's routed database (run 15) the
+same check reads 320.3 ps and 62.5 ps of skew at SS, and 201.1 ps and
+46.1 ps at FF, since its extraction sees the rerouted table-port nets.
 
 ======  ========  ========  ========  =======
 Corner  Earliest  Mean      Latest    Skew

@@ -26,7 +26,7 @@ Run   Record                      Stage         Commit     WNS      TNS       Ho
 12    `routed_eco`_               ECO, route    12db396    +16.0    0         +10.0     n/a    n/a      not recorded
 13    `closure_signoff`_          GDS           2ce8df6    +16.4    0         +0.9      0      0        9,382
 14    `revb_trial`_               ECO, route    a87e8e7    n/a      n/a       n/a       n/a    n/a      not recorded
-15    `revb_eco`_                 ECO, route    3529ab6    n/a      n/a       n/a       n/a    n/a      not recorded
+15    `revb_eco`_                 ECO, GDS      61e5ba5    +15.7    0         +0.7      n/a    0        9,382
 ====  ==========================  ============  =========  =======  ========  ========  =====  =======  ==========================
 
 Slack at placement is with ideal clocks and placement parasitics, and the hold
@@ -57,9 +57,11 @@ parasitics with the 22 changed nets taken from global routing. Run 13 was
 one ``make signoff`` from a clean checkout with the fixes of run 11's
 misses; its figures are sign-off's. Run 14 is revision B on run 13's base,
 whose detailed routing did not finish; its port figures are in its record.
-Run 15 is revision B on run 13's base with the plan's fallback; its detailed
-routing stopped twice on DRT-1231 and was then stopped by hand, so it has
-no routed figures either.
+Run 15 is revision B on run 13's base with the plan's fallback. Its first
+ECO stopped twice on DRT-1231 and was stopped by hand; the second, with
+the clock nets' rules taken off for the router (commit 235d19d, check of
+commit 61e5ba5), routed to zero violations, and its figures are sign-off's
+on that database (SIGNOFF PASS).
 
 .. _first_synthesis: first_synthesis.rst
 .. _trial_placement: trial_placement.rst

@@ -145,12 +145,144 @@ rules off for the router's run, puts them back afterwards, and fails if the
 wire of any clock net or any net that had a rule has changed (commit
 235d19d).
 
-4 Not done
+4 ECO with the rules taken off
+==============================
+
+With the stage of commit 235d19d, ``make eco FLOW_VARIANT=revb FROM=base
+ECO_EDIT_TCL=eco/revb_edit.tcl ECO_SDC=eco/func.sdc ECO_THREADS=14`` (the
+ECO step of ``make revb``; its trial, port timing and criteria check had
+passed earlier in this run with the same edit script and inputs) ran the
+stage again on run 13's base at 14 threads. The router took 16:33 and
+reached zero violations in six iterations:
+
+==========  ==========  ==========
+Iteration   Violations  Wall time
+==========  ==========  ==========
+0           1,171       6:19
+1           31          6:40
+2 to 4      28, 15, 15  1:05
+5           0           2:27
+==========  ==========  ==========
+
+The antenna check found no violation and no open net was left. The
+stage's report (``5_4_eco.rpt``)::
+
+    Instances before, without fill   69566
+    Fill cells removed               91051
+    Instances added                  0
+    Instances resized                1
+    Instances moved                  51
+    Instances removed                0
+    Instances disturbed              51
+    Share disturbed                  0.07%
+    Nets with changed pins           175
+    Nets rerouted                    171
+    Nets rerouted after DRT-1231     0
+    Other nets whose wires changed   251
+    Clock nets held                  1062
+    Clock nets whose wires changed   241
+    Routing violations left          0
+    Open signal nets                 0
+
+The stage then stopped on its own clock-wire check (FLW-0961), after it
+had written its database: 241 clock nets had changed wires. They are
+exactly the nets that carried a rule. Decoded, the wires of all 1,062
+clock nets have the same points, layers, wire types and vias as in the
+base; only the rule opcodes are gone, which the router does not write
+for a net without a rule, and the rules were put back on the nets. The
+rules (``CTS_NDR_*``) double the spacing and keep the layers' own widths
+(M2 and M3 18 nm, M4 and M5 24 nm, M6 and M7 32 nm), so the drawn wires
+are unchanged. The check compared wire encodings, and now compares shapes
+(commit 61e5ba5, ``flow/scripts/eco_shapes.tcl``); on this database and the
+base it finds all 1,062 clock nets unchanged, and its fault
+(``make eco-shapes-fault``), which moves a point of the wire of ``clk``,
+names ``clk`` alone. The other 10 nets whose wires changed are signal nets
+beside the rerouted ones.
+
+The database that the stage wrote was taken through the rest of ``make
+eco``'s recipe by hand: the base's SDC copied to ``5_route.sdc``, the
+repair stamp renewed, the flow's final stage and GDS (``do-finish
+do-gds``), and the final stamp. A new ``make revb`` runs the stage with the
+shape check and does these steps itself; it was not run again.
+
+A weakness stays: while the rules were off, the 171 rerouted nets could be
+routed at the layers' own spacing beside a clock wire, where the tree's
+rule asks for twice that. The spacing of the new wires to the clock wires
+was not measured.
+
+5 Sign-off and own checks of revision B
+=======================================
+
+``signoff run signoff/kyneton_rtw_revb.toml -j 8 --record`` on that
+database, in the clone at commit 61e5ba5, gave::
+
+    PASS  frozen       7 of 7 items passed, 303 s
+    PASS  goals        9 of 9 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS kyneton_rtw-revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``frozen`` found no change to the ports, the clock tree, the logic, the
+outline, or the other pins and their order, with the 124 table-port pins
+excepted. Its figures are 51 cells moved, 1 resized, none added or removed,
+and 422 nets rerouted, which gives ``disturbed_pct`` 0.0785% (52 of 66,230
+placed cells, the resized port buffer counted once as moved and once as
+resized) against 3%. The worst paths before (run 13's base) and after:
+
+=====================  =========================================  ==========  ==========
+Figure                 Worst path                                 Base        Revision B
+=====================  =========================================  ==========  ==========
+Setup, SS              walker 3 ``state[2]`` to the walk cache's  +16.4 ps    +15.7 ps
+                       ``ram_base[32]``
+Hold, FF, both modes   ``scan_in[2]`` to chain 2's first scan     +0.9 ps     +0.7 ps
+                       input
+Clock-pin slew, TT                                                40.1 ps     40.1 ps
+Static IR drop,                                                   1.44%,      1.44%,
+VDD and VSS                                                       1.20%       1.20%
+Power                                                             65.2 mW     65.2 mW
+=====================  =========================================  ==========  ==========
+
+The port groups of the routed revision B, timed by ``eco/measure.tcl``
+with the flow's extraction (``6_final.spef``), in ps:
+
+==========================  ==========  ==========  ==========
+Group                       Setup, SS   Hold, SS    Hold, FF
+==========================  ==========  ==========  ==========
+Table inputs                +58.8       +59.8       +10.9
+Table outputs               +228.1      +121.2      +70.9
+Request inputs              +69.8       +36.8       +0.3
+Response outputs            +289.4      +81.9       +47.7
+==========================  ==========  ==========  ==========
+
+The table inputs' hold at FF (``tbl_resp_data[44]``, +10.9 ps in mode
+``func`` and +7.8 ps in mode ``shift`` in this script) is below the +15 ps
+that the plan asked of the trial (+20.2 ps there, with placement
+estimates); sign-off found no hold slack below +0.7 ps in the block.
+
+The own checks (``make own-checks FLOW_VARIANT=revb``) all passed, each
+deliberate fault caught, and ``make scan-flush FLOW_VARIANT=revb`` flushed
+all 16 chains:
+
+===================================  ==============================
+Check                                Revision B
+===================================  ==============================
+Floorplan, pins                      0 on a wrong side, table port
+                                     on the east edge
+Macros, flops, clock pin as base     9 of 9 unmoved, 10,355 flops
+                                     and clock gates, clk at 94.572
+Insertion delay and skew, SS         320.3 ps, 62.5 ps (base 319.7,
+                                     61.9)
+Insertion delay and skew, FF         201.1 ps, 46.1 ps
+SLVT share of logic cells            19.4%
+Four-state reset                     pass
+Revision B budgets in its SDC        pass, fault caught
+Scan flush                           16 chains
+===================================  ==============================
+
+``make handoff-revb`` built revision B's views in ``build/handoff/revb``.
+
+6 Not done
 ==========
 
-Revision B has no routed database, so its final stage, GDS, sign-off, own
-checks, scan flush and hand-off views did not run, and no worst path after
-the ECO can be given. ``make signoff`` with both revisions was not run from
-a clean checkout. The base's sign-off with ``--release`` was run in a
-checkout of commit c7c24e2 on run 13's databases and gave SIGNOFF PASS
-(29 checks); revision B's was not run.
+``make revb`` was not run again from the start with the shape check, and
+``make signoff`` with both revisions was not run from a clean checkout.
+The spacing of the rerouted nets to the clock wires was not measured.
