@@ -1623,3 +1623,9 @@ none of their cells or nets. Sign-off read no hold slack below +0.9 ps on
 the base (run 13), and this script reads hold lower than sign-off (on run 9,
 5.1 ps where sign-off read 7.2 ps), but the request inputs' hold margin is
 thin in both revisions.
+
+Run 15 then routed revision B with the ECO stage and signed it off. Its
+record gives the ECO's report, the worst paths before and after, and the
+change that the stage needed: the clock nets' non-default rules are taken
+off while the router runs and put back afterwards, and the stage checks
+that no clock net's wire shapes changed.

@@ -280,6 +280,13 @@ Scan flush                           16 chains
 
 ``make handoff-revb`` built revision B's views in ``build/handoff/revb``.
 
+``runs/layout_revb.png`` is revision B's routed database drawn by
+``flow/scripts/picture.tcl`` (``PICTURE_ODB`` set to revision B's
+``6_final.odb``) and cut to 16 colours by pngquant, as ``make
+flow-picture`` does for the base. At this scale it shows the same cells
+as the base's picture; the 51 moved port cells and the pins are too small
+to see.
+
 6 Not done
 ==========
 
