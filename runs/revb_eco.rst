@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Run 15: revision B by ECO on run 13's base
-=========================================
+==========================================
 
 Run 15 ran ``make revb`` in a clone of commit c7c24e2 with
 ``eco/eco.mk`` and ``eco/revb_edit.tcl`` as committed in 3529ab6 (the
@@ -100,15 +100,15 @@ repository). It repeated attempt 1's figures (1,985 and then 854
 violations) in 15 minutes an iteration, against 35 to 39 at six threads.
 The report names the nets of each violation:
 
-============================================================  =====
-Violations after iteration 1                                  Count
-============================================================  =====
+==============================================================  =====
+Violations after iteration 1                                    Count
+==============================================================  =====
 M1 and M2 spacing of a clock-tree net (a clock gate's output,   817
 a branch's first net, the roots of ``clk`` and ``ring_clk``)
 against a rail, a signal net or a cell
 Table-port nets (cut spacing, end-of-line, shorts)              32
 Other signal nets (two shorts on M2, three cut spacings)        5
-============================================================  =====
+==============================================================  =====
 
 Of the 817, 709 lie at the clock gates of the bank entries, the walkers and
 the configuration unit, on the nets from each ICGx3 output to the first
