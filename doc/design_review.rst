@@ -409,8 +409,9 @@ open.
        and skew measured again. The 70 ps aim stays the base's. Where the
        base misses it, revision B moves no flop.
      - Own check ``make check-clock-tree FLOW_VARIANT=revb``, sign-off
-       ``slack`` and ``clocks`` on revision B. Not yet run.
-     - open
+       ``slack`` and ``clocks`` on revision B (run 15): no flop moved,
+       insertion delay 320.3 ps and skew 62.5 ps at SS, both checks passed.
+     - closed, run 15
    * - 24
      - The same move fails the plan's own frozen check. Reconnecting the
        flop's clock pin changes the sinks of two leaf nets, and its scan
@@ -423,8 +424,9 @@ open.
        count in the 3%. A re-stitch would change scan connections that
        frozen logic holds, where added buffers are allowed.
      - Sign-off ``frozen`` and ``slack`` on revision B, ``make scan-flush
-       FLOW_VARIANT=revb``. Not yet run.
-     - open
+       FLOW_VARIANT=revb`` (run 15): no flop moved, frozen found no change
+       to the clock tree or the logic, and all 16 chains flushed.
+     - closed, run 15
    * - 25
      - Fill is not counted. Each moved cell lands on sites that fill
        occupies, a global refill could change tens of thousands of fill
@@ -439,8 +441,9 @@ open.
      - ``make revb-trial`` on run 9: 148 of 70,592 placed cells (0.21%) after
        the refill, which kept 90,890 of the base's 91,679 fill cells. Sign-off
        ``frozen`` and goal ``disturbed_pct`` on that trial database: 148 moved,
-       0.21%. The same goal on revision B is not yet run.
-     - open
+       0.21%. The same goal on revision B (run 15): 51 cells moved and one
+       resized of 66,230 placed cells, 0.0785%, passed.
+     - closed, run 15
    * - 26
      - Every ECO figure (-39.0 and 52.4 ps on the table port, 148 cells,
        336.4 and 74.0 ps on the clock) is run 9's, but the base changed
@@ -452,9 +455,12 @@ open.
        trial and the port timing on the final base and its extraction
        first. Pass criteria and an ordered fallback of at most 250 cells
        are stated (section 18.7).
-     - ``make revb-trial`` and ``make revb-measure`` on the final base. Not
-       yet run, since the base is still being rebuilt.
-     - open
+     - ``make revb-trial`` and ``make revb-measure`` on the final base: run
+       14 missed the +40 ps setup criterion (+33.2 ps at
+       ``tbl_resp_valid``); fallback step 1 (its port buffer to BUFx3) gave
+       +53.9 ps in run 15, and ``make revb-criteria`` passed, after failing
+       on run 14's figures.
+     - closed, run 15
    * - 27
      - ``req_ready`` and ``resp_ready`` keep 445 ps and 500 ps without a
        stated reason. If the top level applied 600 ps to the whole response
@@ -492,8 +498,8 @@ open.
        integration notes state that revision B's table port is not
        registered at its pins, with the distances.
      - ``make revb-trial`` on run 9 (distances), own floorplan check
-       ``make check-floorplan-final FLOW_VARIANT=revb``, not yet run.
-     - fixed in the documents, floorplan check open
+       ``make check-floorplan-final FLOW_VARIANT=revb``, passed in run 15.
+     - fixed, passed in run 15
    * - 30
      - The measurement is not sign-off's. ``make revb-measure`` read 5.1 ps of
        hold at a request input where sign-off read 7.2 ps, hold was shown at
