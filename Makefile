@@ -38,21 +38,41 @@ ci-early: ci-flow
 # Full sign-off
 # ----------------------------------------------------------------------------
 
-# The base first, then revision B, which the ECO makes from the base's routed
-# database. For each, the command first and then the project's own checks,
-# so that one miss does not hide the others. A failed ECO stage leaves
-# revision B without a database, and its sign-off then fails as well.
+# Revision B's trial and ECO read only the base's finished databases, so
+# they run beside the base's sign-off and checks. Each branch runs its steps
+# in order and goes on after a failed one, so that one miss does not hide the
+# others. A failed ECO stage leaves revision B without a database, and its
+# sign-off then fails as well. Each step's wall time goes to
+# build/signoff_times.txt.
+SIGNOFF_LOG := $(BUILD)/signoff_base.log
+STEP_TIMES  := $(BUILD)/signoff_times.txt
+
+define timed
+	start=$$(date +%s); $(1); result=$$?; \
+	  echo "$$(( $$(date +%s) - start )) s  $$([ $$result -eq 0 ] && echo ok || echo failed)  $(strip $(2))" >> $(STEP_TIMES); \
+	  [ $$result -eq 0 ]
+endef
+
 signoff: handoff
+	@$(ORFS) elapsed > $(BUILD)/stage_times_base.txt 2>&1 || true
+	@echo "sign-off steps" > $(STEP_TIMES)
 	status=0; \
-	$(SIGNOFF) --record || status=1; \
-	$(MAKE) --no-print-directory scan-flush || status=1; \
-	$(MAKE) --no-print-directory scan-flush-fault || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory revb || status=1; \
-	$(MAKE) --no-print-directory handoff-revb || status=1; \
-	$(SIGNOFF_B) --record || status=1; \
-	$(MAKE) --no-print-directory scan-flush FLOW_VARIANT=revb || status=1; \
-	$(MAKE) --no-print-directory own-checks FLOW_VARIANT=revb || status=1; \
+	{ base=0; \
+	  $(call timed,$(SIGNOFF) --record,signoff base) || base=1; \
+	  $(call timed,$(MAKE) --no-print-directory scan-flush,scan-flush base) || base=1; \
+	  $(call timed,$(MAKE) --no-print-directory scan-flush-fault,scan-flush-fault) || base=1; \
+	  $(call timed,$(MAKE) --no-print-directory own-checks,own-checks base) || base=1; \
+	  exit $$base; } > $(SIGNOFF_LOG) 2>&1 & \
+	base_job=$$!; \
+	$(call timed,$(MAKE) --no-print-directory revb,revb) || status=1; \
+	$(call timed,$(MAKE) --no-print-directory handoff-revb,handoff-revb) || status=1; \
+	$(ORFS) FLOW_VARIANT=revb elapsed > $(BUILD)/stage_times_revb.txt 2>&1 || true; \
+	wait $$base_job || status=1; \
+	cat $(SIGNOFF_LOG); \
+	$(call timed,$(SIGNOFF_B) --record,signoff revb) || status=1; \
+	$(call timed,$(MAKE) --no-print-directory scan-flush FLOW_VARIANT=revb,scan-flush revb) || status=1; \
+	$(call timed,$(MAKE) --no-print-directory own-checks FLOW_VARIANT=revb,own-checks revb) || status=1; \
+	cat $(STEP_TIMES); \
 	exit $$status
 
 clean:

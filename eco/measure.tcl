@@ -64,10 +64,6 @@ if {[info exists ::env(MEASURE_EDIT)] && $::env(MEASURE_EDIT) ne ""} {
   }
 }
 
-set ::clock_tree_built 1
-read_sdc $::env(MEASURE_SDC)
-set_propagated_clock [all_clocks]
-
 # ============================================================================
 # Parasitics
 # ============================================================================
@@ -124,10 +120,49 @@ if {[dict size $estimated]} {
   close $input
   close $output
   puts "parasitics: [dict size $estimated] nets estimated from placement, $dropped of them left out of [file tail $spef]"
-  read_spef $copy
-  file delete $copy
+  set parasitics $copy
 } else {
-  read_spef $spef
+  set parasitics $spef
+}
+read_spef $parasitics
+
+# The parasitics are read before the SDC, since the SDC takes its reference
+# register from the mean clock arrival, which counts the wires. They are
+# read again after it, because a port load set after the parasitics is not
+# timed until they are read again.
+#
+# In mode shift the case analysis on scan_en is lifted. OpenSTA passes no
+# clock edge through a clock gate whose SE input is held at 1, so with it
+# the gated registers would go untimed and the mean arrival would count the
+# ungated ones alone. Free, scan_en lets every flop be timed on its data and
+# on its scan input, which holds every path of mode shift.
+proc sdc_text { path } {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set directory [file dirname [file normalize $path]]
+  while { [regexp -line {^source \[file join \[file dirname \[info script\]\] (.*)\]$} $text line parts] } {
+    set included [sdc_text [file join $directory {*}$parts]]
+    set text [string map [list $line $included] $text]
+  }
+  return $text
+}
+set constraints [sdc_text $::env(MEASURE_SDC)]
+regsub -all -line {^set_case_analysis 1 \[get_ports scan_en\]$} $constraints {} constraints
+set work [expr {[info exists ::env(MEASURE_WORK)] ? $::env(MEASURE_WORK) : "build/eco/measure"}]
+file mkdir $work
+set sdc_copy [file join $work constraints_[pid].sdc]
+set channel [open $sdc_copy w]
+puts $channel $constraints
+close $channel
+
+set ::clock_tree_built 1
+read_sdc $sdc_copy
+file delete $sdc_copy
+set_propagated_clock [all_clocks]
+read_spef $parasitics
+if {$parasitics ne $spef} {
+  file delete $parasitics
 }
 
 # ============================================================================

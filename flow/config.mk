@@ -135,6 +135,16 @@ export DETAILED_ROUTE_END_ITERATION = 10
 export PRE_FILLCELL_TCL             = $(HOOK_DIR)/route_repair.tcl
 
 # ============================================================================
+# Hold repair
+# ============================================================================
+
+# After detailed routing, on the extraction, in ps. Port paths keep the margin
+# that the top level needs, internal paths one of their own (specification,
+# section 14).
+export HOLD_PORT_MARGIN     = 15
+export HOLD_INTERNAL_MARGIN = 5
+
+# ============================================================================
 # Final
 # ============================================================================
 

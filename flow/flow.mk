@@ -21,16 +21,20 @@ FINAL_GDS     := $(FLOW_RESULTS)/6_final.gds
 # the RTL instantiates stay usable, so that repair may size them.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 
-# ORFS runs alone, without this make's flags and jobs
+# ORFS runs alone, without this make's flags and jobs. OpenROAD runs with
+# address-space randomization off: with it on, the clock-tree stage left its
+# new buffers in another order in the database on each run, and every later
+# stage then differed.
 ORFS = env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) --no-print-directory \
          -f $(FLOW_HOME)/Makefile \
+         OPENROAD_EXE=$(CURDIR)/flow/scripts/openroad_fixed.sh \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
          FLOW_VARIANT=$(FLOW_VARIANT) \
          WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
          NUM_CORES=$(FLOW_CORES) \
          DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan global-place place cts global-route route route-repair final ci-flow check-floorplan check-floorplan-fault flow-picture
+.PHONY: synth floorplan global-place place cts global-route route route-repair hold final ci-flow check-floorplan check-floorplan-fault flow-picture
 
 # ============================================================================
 # Stage inputs
@@ -39,7 +43,8 @@ ORFS = env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) --no-print-directory \
 # ORFS judges its stages by file dates. Each stage here is redone only when
 # the checksum of its inputs, and of the stage before it, has changed, so a
 # fresh checkout of the same content rebuilds nothing.
-SYNTH_INPUTS        = $(sort $(wildcard rtl/*.sv)) flow/config.mk constraints/func.sdc
+SYNTH_INPUTS        = $(sort $(wildcard rtl/*.sv)) flow/config.mk constraints/func.sdc \
+                      flow/scripts/openroad_fixed.sh
 FLOORPLAN_INPUTS    = $(FLOW_STAMPS)/synth.sum flow/scripts/floorplan.tcl flow/scripts/pins.tcl \
                       flow/scripts/macros.tcl flow/scripts/scan_swap.tcl flow/scripts/pdn.tcl
 GLOBAL_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sum flow/scripts/scan_stitch.tcl flow/scripts/scan_procs.tcl
@@ -51,7 +56,10 @@ GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts.sum flow/config.mk:Routing flow/scripts
                       flow/scripts/route_report.tcl
 ROUTE_INPUTS        = $(FLOW_STAMPS)/global_route.sum flow/config.mk:Routing flow/config.mk:Detailed_routing
 REPAIR_INPUTS       = $(FLOW_STAMPS)/route.sum flow/scripts/route_repair.tcl
-FINAL_INPUTS        = $(FLOW_STAMPS)/repair.sum flow/config.mk:Final
+HOLD_INPUTS         = $(FLOW_STAMPS)/repair.sum flow/config.mk:Hold_repair constraints/func.sdc \
+                      flow/scripts/hold_extract.tcl flow/scripts/hold_repair.tcl flow/scripts/hold_groups.tcl \
+                      flow/scripts/eco_route.tcl flow/scripts/eco_shapes.tcl
+FINAL_INPUTS        = $(FLOW_STAMPS)/hold.sum flow/config.mk:Final
 
 # The settings from the clock tree on are left out of the synthesis checksum
 # (flow/config.mk), and each later stage counts its own section of them
@@ -89,7 +97,9 @@ $(FLOW_STAMPS)/route.sum: $(FLOW_STAMPS)/global_route.sum FORCE
 	$(call checksum,$(ROUTE_INPUTS))
 $(FLOW_STAMPS)/repair.sum: $(FLOW_STAMPS)/route.sum FORCE
 	$(call checksum,$(REPAIR_INPUTS))
-$(FLOW_STAMPS)/final.sum: $(FLOW_STAMPS)/repair.sum FORCE
+$(FLOW_STAMPS)/hold.sum: $(FLOW_STAMPS)/repair.sum FORCE
+	$(call checksum,$(HOLD_INPUTS))
+$(FLOW_STAMPS)/final.sum: $(FLOW_STAMPS)/hold.sum FORCE
 	$(call checksum,$(FINAL_INPUTS))
 
 .PHONY: FORCE
@@ -108,7 +118,7 @@ $(FLOW_RESULTS)/%.gds: ;
 # that a change to a later stage is judged without running the earlier ones
 # again. Stamps and results are kept apart for each variant.
 STAGE_FILES = synth:1_ floorplan:2_ global_place:3_1_,3_2_,3_3_ place:3_4_,3_5_,3_place \
-              cts:4_ global_route:5_1_ route:5_2_ repair:5_3_,5_route final:6_
+              cts:4_ global_route:5_1_ route:5_2_ repair:5_3_ hold:5_5_,5_route final:6_
 
 .PHONY: variant
 variant:
@@ -162,11 +172,18 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.sum $(FLOW_STAMPS)/global_route.
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
 	@touch $@
 
-$(FLOW_STAMPS)/repair.done: $(FLOW_STAMPS)/repair.sum $(FLOW_STAMPS)/route.done $(FLOW_RESULTS)/5_route.odb
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_3_fillcell do-5_route do-5_route.sdc
+$(FLOW_STAMPS)/repair.done: $(FLOW_STAMPS)/repair.sum $(FLOW_STAMPS)/route.done $(FLOW_RESULTS)/5_3_fillcell.odb
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_3_fillcell do-5_route.sdc
 	@touch $@
 
-$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.sum $(FLOW_STAMPS)/repair.done $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
+# Hold is repaired once more on the routed and filled database, with its
+# extraction, and the changed nets are routed by the ECO stage's script
+# (hold.mk). Its output is the database that the final stage reads.
+$(FLOW_STAMPS)/hold.done: $(FLOW_STAMPS)/hold.sum $(FLOW_STAMPS)/repair.done $(FLOW_RESULTS)/5_route.odb
+	$(MAKE) --no-print-directory hold-stage HOLD_THREADS=$(ROUTE_CORES) HOLD_SDC_SOURCE=constraints/func.sdc
+	@touch $@
+
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.sum $(FLOW_STAMPS)/hold.done $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
 	$(ORFS) do-finish do-gds
 	@touch $@
 
@@ -178,6 +195,7 @@ cts:          $(FLOW_STAMPS)/cts.done
 global-route: $(FLOW_STAMPS)/global_route.done
 route:        $(FLOW_STAMPS)/route.done
 route-repair: $(FLOW_STAMPS)/repair.done
+hold:         $(FLOW_STAMPS)/hold.done
 final:        $(FLOW_STAMPS)/final.done
 
 # ============================================================================
@@ -229,5 +247,6 @@ flow-picture: $(FLOW_STAMPS)/final.done
 	  openroad -no_init -no_splash -exit flow/scripts/picture.tcl
 	pngquant 16 --speed 1 --force --output runs/layout.png $(FLOW_WORK)/layout.png
 
+include flow/hold.mk
 include flow/handoff.mk
 include flow/eco.mk

@@ -25,8 +25,8 @@ FOURSTATE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(ope
 FOURSTATE_MORE  := $(sort $(wildcard models/*.v)) tb/cells/ICGx1_ASAP7_75t_R.v tests/fourstate/fourstate_tb.sv
 FOURSTATE_FLAGS := -g2012 -s fourstate_tb
 
-OWN_CHECKS      := check-floorplan-final check-clock-tree check-slvt fourstate \
-                   check-clock-tree-fault check-slvt-fault fourstate-fault \
+OWN_CHECKS      := check-floorplan-final check-clock-tree check-slvt fourstate check-hold \
+                   check-clock-tree-fault check-slvt-fault fourstate-fault check-hold-fault \
                    $(if $(REVB_CHECK),check-revb-budgets check-revb-budgets-fault check-revb-floorplan-fault eco-shapes-fault)
 
 .PHONY: own-checks $(OWN_CHECKS)
@@ -197,3 +197,67 @@ eco-shapes-fault:
 	  > $(CHECK_DIR)/eco_shapes_fault/check.log 2>&1
 	grep -E '^(Deliberate fault|changed:)' $(CHECK_DIR)/eco_shapes_fault/check.log
 	grep -q '^ECO SHAPES FAULT CAUGHT' $(CHECK_DIR)/eco_shapes_fault/check.log
+
+# ============================================================================
+# Hold margins
+# ============================================================================
+
+# Port and internal paths against the hold margins of the specification
+# (section 14), in each mode at the slow and the fast corner, one session
+# each, on the final database with the final stage's extraction
+HOLD_PORT_REQUIRED     := 10
+HOLD_INTERNAL_REQUIRED := 2
+HOLD_CHECK_ODB  ?= $(FINAL_CHECK_ODB)
+HOLD_CHECK_SPEF ?= $(CHECK_RESULTS)/6_final.spef
+HOLD_CHECK_DIR  ?= $(CHECK_DIR)/hold
+HOLD_SDC_DIR    := $(if $(REVB_CHECK),eco,constraints)
+
+# Each mode's SDC with the base's file written in where revision B's
+# sources it. In mode shift the case analysis on scan_en is lifted: OpenSTA
+# passes no clock edge through a clock gate whose SE input is held at 1, so
+# the gated registers would go untimed. With scan_en free, every flop is
+# timed on its data and on its scan input, which holds every path of mode
+# shift.
+.PHONY: check-hold check-hold-fault
+
+check-hold:
+	@rm -rf $(HOLD_CHECK_DIR) && mkdir -p $(HOLD_CHECK_DIR)
+	@test -s $(HOLD_CHECK_ODB) -a -s $(HOLD_CHECK_SPEF) || { echo "HOLD MARGIN FAIL: no database or parasitics"; exit 1; }
+	@for mode in func shift; do \
+	  sed -e "/^source .*info script.* constraints $$mode.sdc/{r constraints/$$mode.sdc" -e 'd' -e '}' $(HOLD_SDC_DIR)/$$mode.sdc \
+	    | sed -e '/^set_case_analysis 1 \[get_ports scan_en\]$$/d' > $(HOLD_CHECK_DIR)/$$mode.sdc; \
+	  ! grep -q 'info script' $(HOLD_CHECK_DIR)/$$mode.sdc || exit 1; \
+	done
+	@! grep -q 'set_case_analysis 1 \[get_ports scan_en\]' $(HOLD_CHECK_DIR)/shift.sdc
+	@for mode in func shift; do \
+	  for corner in slow fast; do \
+	    HOLD_PORT_REQUIRED=$(HOLD_PORT_REQUIRED) HOLD_INTERNAL_REQUIRED=$(HOLD_INTERNAL_REQUIRED) \
+	    CHECK_MODE=$$mode CHECK_SDC=$(CURDIR)/$(HOLD_CHECK_DIR)/$$mode.sdc CHECK_ODB=$(abspath $(HOLD_CHECK_ODB)) \
+	      CHECK_SPEF=$(abspath $(HOLD_CHECK_SPEF)) \
+	      $(ORFS) NUM_CORES=2 CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/scripts/check_hold.tcl \
+	        RUN_LOG_NAME_STEM=check_hold_$${mode}_$$corner > /dev/null 2>&1 & \
+	  done; \
+	done; \
+	wait
+	@failed=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    log=$(FLOW_LOGS)/check_hold_$${mode}_$$corner.log; \
+	    cp $$log $(HOLD_CHECK_DIR)/ 2>/dev/null; \
+	    sed -n '/^database /,$$p' $$log | grep -v '^database '; \
+	    grep -q "^HOLD MARGIN PASS: $$mode $$corner" $$log || failed=1; \
+	  done; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "HOLD MARGINS FAIL"; exit 1; fi; \
+	echo "HOLD MARGINS PASS"
+
+# Deliberate fault: the same check on the database before the hold stage,
+# with that stage's extraction of it. Its scan inputs were left by the
+# earlier repair below the port margin, so the check must fail there.
+check-hold-fault:
+	! $(CHECK_MAKE) check-hold HOLD_CHECK_ODB=$(CHECK_RESULTS)/5_3_fillcell.odb \
+	  HOLD_CHECK_SPEF=$(FLOW_WORK)/objects/asap7/kyneton_rtw/$(FLOW_VARIANT)/hold/5_3_fillcell.spef \
+	  HOLD_CHECK_DIR=$(CHECK_DIR)/hold_fault > $(CHECK_DIR)/hold_fault.log 2>&1
+	cat $(CHECK_DIR)/hold_fault.log
+	grep -q '^HOLD MARGINS FAIL' $(CHECK_DIR)/hold_fault.log
+	grep -q '^FAIL  scan inputs' $(CHECK_DIR)/hold_fault.log

@@ -261,8 +261,20 @@ global_route -end_incremental
 
 # The global router removes the wires of nets that it marked, even where no
 # pin moved (a swap between threshold voltages), so they are counted here.
+# A net with changed pins that had no wire, or that the router routed in
+# full at -end_incremental, is not among them.
 set reroute [unrouted_nets]
-utl::info FLW 956 "[llength $reroute] nets to route, [expr {[llength $reroute] - [llength $changed]}] of them marked by the global router alone."
+set changed_names [dict create]
+foreach net $changed {
+  dict set changed_names [$net getName] 1
+}
+set marked_alone 0
+foreach net $reroute {
+  if { ![dict exists $changed_names [$net getName]] } {
+    incr marked_alone
+  }
+}
+utl::info FLW 956 "[llength $reroute] nets to route, $marked_alone of them marked by the global router alone."
 
 # ============================================================================
 # Detailed routing
@@ -408,7 +420,11 @@ while { [gets $file line] >= 0 } {
 }
 close $file
 
-write_db $::env(ECO_OUTPUT_ODB)
+# The database is kept under another name until every check below has
+# passed, so that a failed stage leaves no output for make to take
+set unchecked $::env(ECO_OUTPUT_ODB).unchecked
+file delete -force $::env(ECO_OUTPUT_ODB)
+write_db $unchecked
 
 # ============================================================================
 # Report
@@ -459,3 +475,5 @@ if { [llength $clock_changed] > 0 } {
 if { $violations > 0 } {
   utl::error FLW 959 "$violations routing violations are left ($::env(REPORTS_DIR)/eco_route_drc.rpt)."
 }
+
+file rename -force $unchecked $::env(ECO_OUTPUT_ODB)
