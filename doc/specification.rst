@@ -1013,17 +1013,116 @@ Clock slew        60 ps       leaves of at most 24 registers within 40 um
                               far pins of a leaf of 24 registers over 33 x
                               20 um, 3 ps under the limit.
 Hold              +15 ps      repair target at the tree and at global
-                              routing. Run 9 signed off at +7.2 ps, run 11
-                              at +4.1 ps (into a walk-cache SRAM's data pin)
-                              and run 13 at +0.9 ps (from ``scan_in[2]`` to
-                              its chain's first scan input), so extraction
-                              took 8 to 14 ps. What is left is meant for the
-                              top level, which times the block flat with its
-                              own clock balance, and run 13 left almost none.
+                              routing, on estimates. Run 9 signed off at
+                              +7.2 ps, run 11 at +4.1 ps (into a walk-cache
+                              SRAM's data pin) and run 13 at +0.9 ps (from
+                              ``scan_in[2]`` to its chain's first scan
+                              input), so extraction took 8 to 14 ps. Hold is
+                              therefore repaired once more after routing, on
+                              the extraction, to the margins of section 14.1.
 Setup             +40 ps      repair target at global routing. Run 9 went
                               from +38.9 ps there to +7.4 ps at sign-off, and
                               run 11 from +39.0 to +22.6 ps.
 ================  ==========  ================================================
+
+14.1 Hold margins
+-----------------
+
+The hold slack that the block keeps is for the top level, which times the
+block flat with its own clock tree. Port paths and internal paths need
+margins of their own, and both are met on extracted parasitics at the slow
+and the fast corner and in both modes.
+
+The port budgets count from the mean clock arrival at the block's registers,
+and the top level balances its tree to that mean (integration notes,
+section 3). The block's sign-off times each port register at its own arrival
+against the register that ``at_mean_arrival`` picks, so the spread of the
+block's own leaves around the mean is already in its figures. What the
+block cannot see is how far the top's registers lie from the mean at FF. The
+figures below make up the port margin.
+
+====================================  =======  ============================================
+Item                                  At FF    Source
+====================================  =======  ============================================
+Top level balanced at SS, seen at FF  7.9 ps   The block's earliest and latest leaves scale
+                                               by 0.602 and 0.629 from SS to FF (own clock
+                                               check, run 16), so two branches that meet at
+                                               SS part by up to 2.8% of the 286.1 ps mean,
+                                               7.9 ps, at FF.
+Reference register against the mean   0.0 ps   The register that ``at_mean_arrival`` picks
+                                               lies 0.004 ps (SS) and 0.001 ps (FF) from
+                                               the mean, run 16.
+Sign-off's extraction against the     0.0 ps   ``make check-hold`` read the same worst hold
+flow's                                         as sign-off, to 0.1 ps, in every port group
+                                               and for internal paths, run 16.
+====================================  =======  ============================================
+
+The items add up to 7.9 ps, and the port margin is +10 ps at FF, with the
+same figure at SS. Every path from an input port and to an output port must
+keep it, in both modes and both revisions. Internal paths do not cross the
+top's tree, so only the extraction item and the spread between builds
+(section 19) apply to them, and they keep +2 ps.
+
+The tree and global routing repair on estimates, which extraction then cuts
+by 6 to 14 ps: run 16 came out of detailed routing with 1.1 ps at FF on the
+scan inputs and 4.1 ps on the request inputs. The hold stage (``make hold``,
+``flow/hold.mk``) therefore repairs the routed and filled database once more,
+on its own extraction. It times the functional SDC with ``scan_en`` left free
+and with the reset pins' hold checks kept, so that mode ``shift`` is covered,
+and with every port's minimum delay lowered by 10 ps, so that
+``repair_timing -hold -hold_margin 5`` repairs port paths to +15 ps and
+internal paths to +5 ps. The margins above the required figures are for the
+nets that the repair changes, which it times with placement estimates. The
+stage then routes the changed nets with the ECO stage's script
+(``flow/scripts/eco_route.tcl``). ``make check-hold`` holds the final
+database to the required margins, and fails on the database before the
+stage (``make check-hold-fault``).
+
+14.2 Clock-wire rules
+---------------------
+
+The tree builder gives 241 clock nets (116 clock-gate outputs, 123 nets
+driven by BUFx12 and two port nets) one of 119 identical non-default rules
+(``CTS_NDR_*``), which keep each layer's width and double its spacing:
+
+==========  ============  ============
+Layers      Own spacing   Rule spacing
+==========  ============  ============
+M1 to M3    0.018 um      0.036 um
+M4, M5      0.024 um      0.048 um
+M6, M7      0.032 um      0.064 um
+==========  ============  ============
+
+The base's router does not keep the rule on M1 and M2. On run 16's routed
+base, 452 M1 shapes and 1,493 M2 shapes of rule nets lie nearer to another
+shape than the rule, every one at or within 0.1 um of a pin of its own net:
+vias beside the rails and the cells' own pins and obstructions, and M2
+access jogs of about 23 nm. None is nearer than the layer's own spacing. One
+M3 via of a rule net lies 0.032 um from another via, and M4 to M7 hold the
+rule. The router's final check passes these shapes, but a router that loads
+them again flags them, and in run 15 it stopped on them (DRT-1231). The
+same happened on the platform's small example design. The rule comes from
+the tree builder's default, which the flow keeps, and no project script
+changes it.
+
+The routed-database ECO stage (``flow/scripts/eco_route.tcl``), which the
+hold stage and revision B both use, therefore lowers the rules' M1 and M2
+spacing to the layers' own while the router runs, and keeps the rules from
+M3 up. After routing it measures every rerouted wire, and every other wire
+that the router changed, against the wires of the rule nets on M3 to M7
+(``flow/scripts/eco_spacing.tcl``), and fails on any approach nearer than
+the rule. ``make check-clock-spacing`` runs the same measurement on a final
+database, and ``make check-clock-spacing-fault`` shows it failing on a wire
+placed at the layer's own spacing beside a clock wire.
+
+On run 16's base, the hold stage with the rules kept from M3 up routed its
+126 changed nets to no violation and left no approach nearer than a rule.
+Until then the stage took the rules off altogether. Run 16's base hold
+stage left one net (``net11879``) 0.018 um from a clock wire on M3 (rule
+0.036 um, 3 approaches), and its revision B ECO and hold stages left 46
+approaches on 12 nets on M3 to M6, the nearest 0.018 um on M3 and 0.024 um
+on M4 and M5 (rule 0.048 um), all beside the walkers' gated-clock clone
+nets near the table port.
 
 15 Power grid
 =============
@@ -1617,15 +1716,84 @@ Routed skew, for a flop move         at most 70 ps in the base   61.9 ps; no flo
                                                                  needed to move
 ===================================  ==========================  ===============
 
-The same script reads the request inputs' hold at FF in mode ``shift`` as
--2.8 ps (``req_tag[7]``) on the base as on the trial, since the ECO touches
-none of their cells or nets. Sign-off read no hold slack below +0.9 ps on
-the base (run 13), and this script reads hold lower than sign-off (on run 9,
-5.1 ps where sign-off read 7.2 ps), but the request inputs' hold margin is
-thin in both revisions.
+The same script read the request inputs' hold at FF in mode ``shift`` as
+-2.8 ps (``req_tag[7]``) on run 13's base, where sign-off read no hold slack
+below +0.9 ps. The script then differed from sign-off in three ways, each
+now changed:
+
+1. It read the SDC before the parasitics, so ``at_mean_arrival`` took its
+   reference register from clock arrivals without wires, a register that
+   lies later than the mean once the wires are read. On run 16's base at
+   FF this made input hold 3.5 ps lower and output hold 3.4 ps higher than
+   sign-off's.
+2. In mode ``shift`` the stock Liberty's clock gate passes no clock edge
+   with its SE input held at 1, so 5,529 of the 10,097 core registers had
+   no clock, and the mean was taken over the ungated registers alone. That
+   took another 4.4 ps from the request inputs' hold at FF on run 16's
+   base. The script now lifts the case analysis on ``scan_en`` in mode
+   ``shift``, which times every flop on its data and on its scan input.
+3. A port load set after the parasitics is not timed until they are read
+   again, so they are read again after the SDC.
+
+On run 16's base, the script now reads the same worst hold slack as
+sign-off, to the 0.1 ps it prints, for every port group at FF in both
+modes, and the same worst setup slack at SS in mode ``func`` for the five
+groups whose worst path sign-off's report names. The trial criteria above
+rest on that script.
 
 Run 15 then routed revision B with the ECO stage and signed it off. Its
 record gives the ECO's report, the worst paths before and after, and the
 change that the stage needed: the clock nets' non-default rules are taken
 off while the router runs and put back afterwards, and the stage checks
 that no clock net's wire shapes changed.
+
+19 Repeatability
+================
+
+A build of one commit must give the same databases each time, so that a
+release run's figures can be made again. The flow's log table gives the SHA-1
+of each stage's database, and the databases of three builds of commit b5ac6cd
+were compared stage by stage: the clean build of the release 1.0 review and
+two builds of run 16, started together on one machine in checkouts at
+different paths.
+
+=========================================  ====================================
+Stage                                      Result
+=========================================  ====================================
+Synthesis to detailed placement            identical in all three
+(``1_synth`` to ``3_5_place_dp``)          (``3_5_place_dp`` 36975157a80f8be53039)
+Clock tree (``4_1_cts``)                   three different files
+=========================================  ====================================
+
+The two clock-tree databases of run 16 hold the same instances, masters,
+places, orientations and connections. They differ only in the order of 12 of
+the buffers that timing repair adds after the tree (``rebuffer*``), and of
+their nets, in the database. Every later stage visits the database in its
+order, so global and detailed routing differ from there on, and with them
+wire length and slack. A second run of the same stage in the same checkout
+gave a fourth order. The order follows the objects' addresses, which
+address-space randomization changes from run to run. OpenROAD therefore runs
+through ``flow/scripts/openroad_fixed.sh``, which turns the randomization off
+for every stage of the flow. Two clock-tree runs from the same placement then
+gave the same file (48baa297398ce934e364). A run in another checkout, whose
+paths have other lengths, gave another order again, so the fix makes a
+rebuild in the same folder repeat, and a build elsewhere is a new sample.
+
+After the repeated tree, two global-routing runs differed in 17 kB of their
+73 MB databases, with the same instances, nets, order, guides, guide flags,
+pin access points and modules. That part has not been found, and detailed
+routing has not been repeated.
+
+Until a build repeats from end to end, each build is a sample, and the
+spread between samples is sized from three of them. Against run 13, the
+review's build signed off with 54 um more wire, setup 3.4 ps lower and hold
+0.2 ps lower, and run 16 with 94 um more wire and setup 2.6 ps lower, after
+a hold stage that run 13 did not have. The hold stage repairs each build on
+its own extraction, so the spread reaches port hold only through the nets
+that the stage changes and times on estimates: the final port figures of
+run 16's base came out 0.3 to 0.4 ps below the stage's own estimates, and
+3.7 ps below on the reset pins. The 5 ps
+between the stage's port target (+15 ps) and the required +10 ps, and the
+3 ps between its internal target (+5 ps) and the required +2 ps, cover
+both. The clock-rule check of section 14.2 is geometric and is met exactly
+or not at all, so it needs no margin.

@@ -58,7 +58,7 @@ ROUTE_INPUTS        = $(FLOW_STAMPS)/global_route.sum flow/config.mk:Routing flo
 REPAIR_INPUTS       = $(FLOW_STAMPS)/route.sum flow/scripts/route_repair.tcl
 HOLD_INPUTS         = $(FLOW_STAMPS)/repair.sum flow/config.mk:Hold_repair constraints/func.sdc \
                       flow/scripts/hold_extract.tcl flow/scripts/hold_repair.tcl flow/scripts/hold_groups.tcl \
-                      flow/scripts/eco_route.tcl flow/scripts/eco_shapes.tcl
+                      flow/scripts/eco_route.tcl flow/scripts/eco_shapes.tcl flow/hold.mk
 FINAL_INPUTS        = $(FLOW_STAMPS)/hold.sum flow/config.mk:Final
 
 # The settings from the clock tree on are left out of the synthesis checksum
@@ -248,5 +248,6 @@ flow-picture: $(FLOW_STAMPS)/final.done
 	pngquant 16 --speed 1 --force --output runs/layout.png $(FLOW_WORK)/layout.png
 
 include flow/hold.mk
+include flow/spacing.mk
 include flow/handoff.mk
 include flow/eco.mk

@@ -22,12 +22,14 @@ HOLD_PORT_EXTRA  = $(shell echo $$(( $(call HOLD_MARGIN,HOLD_PORT_MARGIN) - $(ca
 
 # The repair SDC is the functional one, with the base's file written in
 # where revision B's sources it. scan_en is left free, so that the scan
-# paths of mode shift are repaired as well, and the reset pins keep their
-# hold check, which mode shift times from them. Every port's minimum delay
-# is lowered by the difference of the port and internal margins.
+# paths of mode shift are repaired as well, and its paths are false for
+# setup, which mode shift times at 10 ns. The reset pins keep their hold
+# check, which mode shift times from them. Every port's minimum delay is
+# lowered by the difference of the port and internal margins.
 hold-stage:
 	rm -f $(FLOW_RESULTS)/5_route.odb
 	@mkdir -p $(HOLD_WORK) $(HOLD_REPORTS)
+	@date +%s > $(HOLD_WORK)/start
 	@test -n "$(HOLD_PORT_EXTRA)" -a "$(HOLD_PORT_EXTRA)" -ge 0
 	sed -e "/^source .*info script.* constraints func.sdc/{r constraints/func.sdc" -e 'd' -e '}' $(HOLD_SDC_SOURCE) \
 	  | sed -e '/^set_case_analysis 0 \[get_ports scan_en\]$$/d' \
@@ -38,6 +40,7 @@ hold-stage:
 	! grep -n 'info script\|get_ports scan_en\]$$\| -min 0 \|^set_false_path -hold -from .get_ports {rst_n' $(HOLD_WORK)/repair.sdc
 	test "$$(grep -c -- ' -min -$(HOLD_PORT_EXTRA) ' $(HOLD_WORK)/repair.sdc)" -eq 15
 	test "$$(grep -c -- ' -min -$(HOLD_PORT_EXTRA) .get_ports [a-z_]*rst_n' $(HOLD_WORK)/repair.sdc)" -eq 2
+	echo 'set_false_path -setup -from [get_ports scan_en]' >> $(HOLD_WORK)/repair.sdc
 	HOLD_INPUT_ODB=$(CURDIR)/$(FLOW_RESULTS)/5_3_fillcell.odb HOLD_SPEF=$(CURDIR)/$(HOLD_WORK)/5_3_fillcell.spef \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/hold_extract.tcl RUN_LOG_NAME_STEM=5_5_hold_extract > /dev/null
 	test -s $(HOLD_WORK)/5_3_fillcell.spef
@@ -51,3 +54,4 @@ hold-stage:
 	test -s $(FLOW_RESULTS)/5_route.odb
 	@sed -n '1,/^$$/p' $(HOLD_REPORTS)/5_5_hold.rpt
 	@sed -n '/^== added/q;p' $(HOLD_REPORTS)/5_5_hold_summary.txt
+	@echo "5_5_hold $$(( $$(date +%s) - $$(cat $(HOLD_WORK)/start) )) s" | tee $(HOLD_REPORTS)/5_5_hold_time.txt

@@ -27,6 +27,7 @@ Run   Record                      Stage         Commit     WNS      TNS       Ho
 13    `closure_signoff`_          GDS           2ce8df6    +16.4    0         +0.9      0      0        9,382
 14    `revb_trial`_               ECO, route    a87e8e7    n/a      n/a       n/a       n/a    n/a      not recorded
 15    `revb_eco`_                 ECO, GDS      61e5ba5    +15.7    0         +0.7      n/a    0        9,382
+16    `hold_stage`_               GDS           7067705    +13.8    0         +5.7      0      0        9,387
 ====  ==========================  ============  =========  =======  ========  ========  =====  =======  ==========================
 
 Slack at placement is with ideal clocks and placement parasitics, and the hold
@@ -62,6 +63,10 @@ ECO stopped twice on DRT-1231 and was stopped by hand; the second, with
 the clock nets' rules taken off for the router (commit 235d19d, check of
 commit 61e5ba5), routed to zero violations, and its figures are sign-off's
 on that database (SIGNOFF PASS).
+Run 16 built commit b5ac6cd's base through detailed routing and took it
+through the hold stage and final stage of commit 7067705; its figures are
+sign-off's, and its hold figure is an internal path (every port path keeps
+at least +15.1 ps at FF).
 
 .. _first_synthesis: first_synthesis.rst
 .. _trial_placement: trial_placement.rst
@@ -78,3 +83,4 @@ on that database (SIGNOFF PASS).
 .. _closure_signoff: closure_signoff.rst
 .. _revb_trial: revb_trial.rst
 .. _revb_eco: revb_eco.rst
+.. _hold_stage: hold_stage.rst

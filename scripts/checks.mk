@@ -25,8 +25,9 @@ FOURSTATE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(ope
 FOURSTATE_MORE  := $(sort $(wildcard models/*.v)) tb/cells/ICGx1_ASAP7_75t_R.v tests/fourstate/fourstate_tb.sv
 FOURSTATE_FLAGS := -g2012 -s fourstate_tb
 
-OWN_CHECKS      := check-floorplan-final check-clock-tree check-slvt fourstate check-hold \
-                   check-clock-tree-fault check-slvt-fault fourstate-fault check-hold-fault \
+OWN_CHECKS      := check-floorplan-final check-clock-tree check-slvt fourstate check-hold check-clock-spacing \
+                   check-handoff-sdc check-clock-tree-fault check-slvt-fault fourstate-fault check-hold-fault \
+                   check-clock-spacing-fault check-handoff-sdc-fault \
                    $(if $(REVB_CHECK),check-revb-budgets check-revb-budgets-fault check-revb-floorplan-fault eco-shapes-fault)
 
 .PHONY: own-checks $(OWN_CHECKS)
@@ -251,12 +252,17 @@ check-hold:
 	if [ $$failed -ne 0 ]; then echo "HOLD MARGINS FAIL"; exit 1; fi; \
 	echo "HOLD MARGINS PASS"
 
-# Deliberate fault: the same check on the database before the hold stage,
-# with that stage's extraction of it. Its scan inputs were left by the
-# earlier repair below the port margin, so the check must fail there.
+# Deliberate fault: the same check on the base's database before its hold
+# stage, with that stage's extraction of it, under the variant's SDC. Its
+# scan inputs were left by the earlier repair below the port margin, so the
+# check must fail there. Revision B's own database before its hold stage
+# comes from the repaired base and is no bad input.
+HOLD_FAULT_RESULTS := build/flow/results/asap7/kyneton_rtw/base
+HOLD_FAULT_SPEF    := build/flow/objects/asap7/kyneton_rtw/base/hold/5_3_fillcell.spef
+
 check-hold-fault:
-	! $(CHECK_MAKE) check-hold HOLD_CHECK_ODB=$(CHECK_RESULTS)/5_3_fillcell.odb \
-	  HOLD_CHECK_SPEF=$(FLOW_WORK)/objects/asap7/kyneton_rtw/$(FLOW_VARIANT)/hold/5_3_fillcell.spef \
+	! $(CHECK_MAKE) check-hold HOLD_CHECK_ODB=$(HOLD_FAULT_RESULTS)/5_3_fillcell.odb \
+	  HOLD_CHECK_SPEF=$(HOLD_FAULT_SPEF) \
 	  HOLD_CHECK_DIR=$(CHECK_DIR)/hold_fault > $(CHECK_DIR)/hold_fault.log 2>&1
 	cat $(CHECK_DIR)/hold_fault.log
 	grep -q '^HOLD MARGINS FAIL' $(CHECK_DIR)/hold_fault.log

@@ -11,6 +11,7 @@ set threads [expr {[env_var_exists_and_non_empty ECO_THREADS] ? $::env(ECO_THREA
 set_thread_count $threads
 
 read_db $::env(ECO_INPUT_ODB)
+source [file join [file dirname [info script]] eco_spacing.tcl]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
@@ -281,24 +282,29 @@ utl::info FLW 956 "[llength $reroute] nets to route, $marked_alone of them marke
 # ============================================================================
 
 # The clock tree's nets keep the non-default rules that the tree builder
-# gave them (CTS_NDR_*). Loaded with their routed wires, they made the
-# router flag those wires on M1 and M2 against rails and neighbours (817 of
-# 854 violations after two iterations in run 15, none of them cleared), and
-# its DRT-1231 stops came beside such flags. With the rules taken off, the
-# same first iteration flagged no M1 spacing and ran in 6 minutes instead of
-# 15 at 14 threads. The ECO reroutes no clock net, so the rules are taken off
-# for the router's run and put back afterwards, and the stage fails below if
-# the shapes of any clock net's wire, or of any net that had a rule, have
-# changed.
-set rule_nets {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if { $rule != "NULL" } {
-    lappend rule_nets [list $net $rule]
-    $net setNonDefaultRule NULL
+# gave them (CTS_NDR_*, twice the layers' spacing). The base's router could
+# not keep that spacing on M1 and M2 at the clock nets' own pins, beside
+# rails and cell obstructions (1,945 such shapes in run 16's base), and its
+# final check passed them. Loaded again, they made the router flag those
+# wires (817 of 854 violations after two iterations in run 15, none
+# cleared) and stop with DRT-1231. The rules' M1 and M2 spacing is
+# therefore lowered to the layers' own while the router runs and put back
+# afterwards, so that the rules hold from M3 up. The stage fails below if
+# the shapes of any clock net's wire, or of any net that has a rule, have
+# changed, or if a rerouted wire lies nearer to a rule wire than the rule
+# on M3 to M7.
+set relaxed {}
+foreach rule [$block getNonDefaultRules] {
+  foreach name {M1 M2} {
+    set layer      [[ord::get_db_tech] findLayer $name]
+    set layer_rule [$rule getLayerRule $layer]
+    if { $layer_rule != "NULL" && [$layer_rule getSpacing] > [$layer getSpacing] } {
+      lappend relaxed [list $layer_rule [$layer_rule getSpacing]]
+      $layer_rule setSpacing [$layer getSpacing]
+    }
   }
 }
-utl::info FLW 960 "Non-default rules taken off [llength $rule_nets] nets for detailed routing."
+utl::info FLW 960 "M1 and M2 spacing of [llength [$block getNonDefaultRules]] non-default rules lowered to the layers' own for detailed routing ([llength $relaxed] layer rules)."
 
 set route_args [list -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt]
 append_env_var route_args dbProcessNode -db_process_node 1
@@ -341,9 +347,9 @@ for { set round 1 } { $round <= 3 } { incr round } {
   detailed_route {*}$route_args
 }
 
-foreach entry $rule_nets {
-  lassign $entry net rule
-  $net setNonDefaultRule $rule
+foreach entry $relaxed {
+  lassign $entry layer_rule spacing
+  $layer_rule setSpacing $spacing
 }
 
 # ============================================================================
@@ -411,6 +417,21 @@ dict for {name shapes} $held_before {
   }
 }
 
+# Rerouted wires, and other wires that the router changed, against the
+# clock nets' rules on M3 to M7
+set spacing_nets [concat $reroute $access_rerouted]
+dict for {name sum} $wires_before {
+  set net [$block findNet $name]
+  if { ![dict exists $rerouted $name] && [dict exists $wires_after $name]
+       && [dict get $wires_after $name] ne $sum && [$net getNonDefaultRule] == "NULL" } {
+    lappend spacing_nets $net
+  }
+}
+set spacing_report [file rootname $::env(ECO_REPORT)]_spacing.rpt
+set spacing_file   [open $spacing_report w]
+set spacing_below  [measure_clock_spacing $spacing_nets $spacing_file {M3 M4 M5 M6 M7}]
+close $spacing_file
+
 set violations 0
 set file [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
 while { [gets $file line] >= 0 } {
@@ -453,6 +474,7 @@ puts $report [format "%-32s %d" "Other nets whose wires changed"  $disturbed_wir
 puts $report [format "%-32s %d" "Clock nets held"                 [llength $held_nets]]
 puts $report [format "%-32s %d" "Clock nets with changed shapes"  [llength $clock_changed]]
 puts $report [format "%-32s %d" "Routing violations left"         $violations]
+puts $report [format "%-32s %d" "Approaches nearer than a rule"   $spacing_below]
 puts $report [format "%-32s %d" "Open signal nets"                [llength [unrouted_nets]]]
 puts $report ""
 foreach {title names} [list added $added resized $resized moved $moved removed $removed] {
@@ -474,6 +496,10 @@ if { [llength $clock_changed] > 0 } {
 
 if { $violations > 0 } {
   utl::error FLW 959 "$violations routing violations are left ($::env(REPORTS_DIR)/eco_route_drc.rpt)."
+}
+
+if { $spacing_below > 0 } {
+  utl::error FLW 962 "$spacing_below approaches of rerouted wires to clock wires are nearer than the clock nets' rule ($spacing_report)."
 }
 
 file rename -force $unchecked $::env(ECO_OUTPUT_ODB)

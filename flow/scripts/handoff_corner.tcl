@@ -7,18 +7,26 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 
-set corner    $::env(CORNERS)
-set directory $::env(HANDOFF_DIR)
+set corner     $::env(CORNERS)
+set directory  $::env(HANDOFF_DIR)
+set parasitics $directory/kyneton_rtw_$corner.spef
 
 # ============================================================================
 # Parasitics
 # ============================================================================
 
-# ASAP7 has one set of extraction rules, which serves both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $directory/kyneton_rtw_$corner.spef
-read_spef $directory/kyneton_rtw_$corner.spef
+# The corner's first session (HANDOFF_STEP=parasitics) writes the SPEF and
+# stops. The stand-alone SDC of each mode is generated from that SPEF
+# (handoff_sdc.tcl), and the second session reads both for the model.
+if {$::env(HANDOFF_STEP) eq "parasitics"} {
+  # ASAP7 has one set of extraction rules, which serves every corner
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $parasitics
+  exit
+}
+
+read_spef $parasitics
 
 # ============================================================================
 # Constraints
@@ -26,13 +34,13 @@ read_spef $directory/kyneton_rtw_$corner.spef
 
 # write_timing_model counts the clock port's driving cell into every arc,
 # which makes hold at the top look better than flat timing shows. The model
-# is written from the functional SDC without set_driving_cell.
-set file        [open $::env(FUNC_SDC_FILE)]
+# is written from the corner's stand-alone functional SDC without
+# set_driving_cell, and keeps that file's reference pins.
+set file        [open $directory/kyneton_rtw_func_$corner.sdc]
 set constraints [read $file]
 close $file
 regsub -all -line {^set_driving_cell .*$} $constraints {} constraints
 
-set ::clock_tree_built 1
 eval $constraints
 
 # ============================================================================
