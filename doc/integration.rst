@@ -69,7 +69,8 @@ Ports                               Base       Revision B
 Every path from an input port and to an output port keeps at least +10 ps
 of hold slack at both corners and in both modes, for the top level's clock
 balance (specification, section 14.1). Run 16 kept +15.1 ps at FF in the
-base and +15.4 ps in revision B.
+base and +15.4 ps in revision B. Paths inside the block keep at least
++6 ps, for the top level's flat timing of the block (same section).
 
 The revision B request sets the new budgets for the request inputs and the
 response outputs alone, so ``req_ready`` and ``resp_ready`` keep the base's

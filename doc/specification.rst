@@ -1059,9 +1059,16 @@ flow's                                         as sign-off, to 0.1 ps, in every 
 
 The items add up to 7.9 ps, and the port margin is +10 ps at FF, with the
 same figure at SS. Every path from an input port and to an output port must
-keep it, in both modes and both revisions. Internal paths do not cross the
-top's tree, so only the extraction item and the spread between builds
-(section 19) apply to them, and they keep +2 ps.
+keep it, in both modes and both revisions.
+
+Internal paths do not cross the top's tree, but the top times them flat,
+with the block's netlist and parasitics among its own. Sign-off's closing
+notes for ASAP7 (section "asap7, at 20,000 cells and more") report hold
+inside a block 4 to 6 ps worse in such flat timing than in the block alone,
+on a top of 160,000 cells. The block has no top to measure this on, so the
+upper figure stands: internal paths keep +6 ps, at both corners and in both
+modes. For ports the top's flat timing replaces the budgets by its own
+paths, and the port margin above is a margin on the budgets.
 
 The tree and global routing repair on estimates, which extraction then cuts
 by 6 to 14 ps: run 16 came out of detailed routing with 1.1 ps at FF on the
@@ -1069,9 +1076,9 @@ scan inputs and 4.1 ps on the request inputs. The hold stage (``make hold``,
 ``flow/hold.mk``) therefore repairs the routed and filled database once more,
 on its own extraction. It times the functional SDC with ``scan_en`` left free
 and with the reset pins' hold checks kept, so that mode ``shift`` is covered,
-and with every port's minimum delay lowered by 10 ps, so that
-``repair_timing -hold -hold_margin 5`` repairs port paths to +15 ps and
-internal paths to +5 ps. The margins above the required figures are for the
+and with every port's minimum delay lowered by 5 ps, so that
+``repair_timing -hold -hold_margin 10`` repairs port paths to +15 ps and
+internal paths to +10 ps. The margins above the required figures are for the
 nets that the repair changes, which it times with placement estimates. The
 stage then routes the changed nets with the ECO stage's script
 (``flow/scripts/eco_route.tcl``). ``make check-hold`` holds the final
@@ -1794,6 +1801,6 @@ that the stage changes and times on estimates: the final port figures of
 run 16's base came out 0.3 to 0.4 ps below the stage's own estimates, and
 3.7 ps below on the reset pins. The 5 ps
 between the stage's port target (+15 ps) and the required +10 ps, and the
-3 ps between its internal target (+5 ps) and the required +2 ps, cover
+4 ps between its internal target (+10 ps) and the required +6 ps, cover
 both. The clock-rule check of section 14.2 is geometric and is met exactly
 or not at all, so it needs no margin.

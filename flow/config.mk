@@ -142,7 +142,7 @@ export PRE_FILLCELL_TCL             = $(HOOK_DIR)/route_repair.tcl
 # that the top level needs, internal paths one of their own (specification,
 # section 14).
 export HOLD_PORT_MARGIN     = 15
-export HOLD_INTERNAL_MARGIN = 5
+export HOLD_INTERNAL_MARGIN = 10
 
 # ============================================================================
 # Final

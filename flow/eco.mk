@@ -21,8 +21,10 @@ ECO_SPEF        ?= $(CURDIR)/$(ECO_FROM_RESULTS)/6_final.spef
 eco: FLOW_CORES = $(ECO_THREADS)
 
 # The old databases are removed first, so that a failed stage leaves none
-# behind. The repair and hold stamps are renewed once the hold stage has
-# written 5_route.odb, or a later make final would run those stages over it.
+# behind. The stage checksums are written first and the repair and hold
+# stamps renewed after them, once the hold stage has written 5_route.odb, or
+# a later make final, scan-flush or picture would run those stages over it.
+# Each of those stamps is then tested against its checksum.
 eco:
 	@test -n "$(FROM)" -a -n "$(ECO_EDIT_TCL)" || { echo "FROM and ECO_EDIT_TCL are required"; exit 1; }
 	@test "$(FROM)" != "$(FLOW_VARIANT)" || { echo "FLOW_VARIANT must name a new variant"; exit 1; }
@@ -36,9 +38,13 @@ eco:
 	test -s $(FLOW_RESULTS)/5_3_fillcell.odb
 	$(MAKE) --no-print-directory hold-stage HOLD_THREADS=$(ECO_THREADS) HOLD_SDC_SOURCE=$(ECO_SDC)
 	cp -p $(ECO_FROM_RESULTS)/6_final.sdc $(FLOW_RESULTS)/5_route.sdc
+	$(MAKE) --no-print-directory $(FLOW_STAMPS)/final.sum
 	@touch $(FLOW_STAMPS)/repair.done $(FLOW_STAMPS)/hold.done
 	$(ORFS) do-finish do-gds
 	test -s $(FINAL_GDS)
-	$(MAKE) --no-print-directory $(FLOW_STAMPS)/final.sum
 	@touch $(FLOW_STAMPS)/final.done
+	@for stage in repair hold final; do \
+	  test ! $(FLOW_STAMPS)/$$stage.sum -nt $(FLOW_STAMPS)/$$stage.done || \
+	    { echo "stamp $$stage of $(FLOW_VARIANT) is out of date after the ECO"; exit 1; }; \
+	done
 	@cat $(ECO_REPORTS)/5_4_eco.rpt | sed -n '1,/^$$/p'

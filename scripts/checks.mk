@@ -207,7 +207,7 @@ eco-shapes-fault:
 # (section 14), in each mode at the slow and the fast corner, one session
 # each, on the final database with the final stage's extraction
 HOLD_PORT_REQUIRED     := 10
-HOLD_INTERNAL_REQUIRED := 2
+HOLD_INTERNAL_REQUIRED := 6
 HOLD_CHECK_ODB  ?= $(FINAL_CHECK_ODB)
 HOLD_CHECK_SPEF ?= $(CHECK_RESULTS)/6_final.spef
 HOLD_CHECK_DIR  ?= $(CHECK_DIR)/hold
