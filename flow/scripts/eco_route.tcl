@@ -12,6 +12,7 @@ set_thread_count $threads
 
 read_db $::env(ECO_INPUT_ODB)
 source [file join [file dirname [info script]] eco_spacing.tcl]
+source [file join [file dirname [info script]] eco_held_wires.tcl]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
@@ -292,7 +293,10 @@ utl::info FLW 956 "[llength $reroute] nets to route, $marked_alone of them marke
 # afterwards, so that the rules hold from M3 up. The stage fails below if
 # the shapes of any clock net's wire, or of any net that has a rule, have
 # changed, or if a rerouted wire lies nearer to a rule wire than the rule
-# on M3 to M7.
+# on M3 to M7. While the router runs, every held net with a wire stands as
+# a fixed special wire, widened to its rule on M3 to M7
+# (eco_held_wires.tcl), since the router otherwise rips up clock wires in
+# the windows that it repairs.
 set relaxed {}
 foreach rule [$block getNonDefaultRules] {
   foreach name {M1 M2} {
@@ -311,6 +315,8 @@ append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+
+set held_special [held_wires::fix $held_nets]
 
 # The router may stop with DRT-1231 on a pin without access point, also on
 # nets that were not changed. Those nets lose their wires too, and the
@@ -346,6 +352,8 @@ for { set round 1 } { $round <= 3 } { incr round } {
   repair_antennas
   detailed_route {*}$route_args
 }
+
+held_wires::release $held_special
 
 foreach entry $relaxed {
   lassign $entry layer_rule spacing
