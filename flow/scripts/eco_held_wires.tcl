@@ -19,11 +19,17 @@
 
 namespace eval held_wires {
   variable widened_layers {M3 M4 M5 M6 M7}
+  variable guides [dict create]
 }
+
+# The router also reads the route guides of a special net, and stops on
+# them (DRT-0218, guide not connected to the design), so each held net's
+# guides are kept aside and taken off while it is special.
 
 # Each net's special wire, with the count of boxes; returns the nets held
 proc held_wires::fix { nets } {
   variable widened_layers
+  variable guides
   set block [ord::get_db_block]
   set tech  [ord::get_db_tech]
   set die   [$block getDieArea]
@@ -83,6 +89,14 @@ proc held_wires::fix { nets } {
       odb::dbSBox_create $swire [$tech findLayer $name] $x0 $y0 $x1 $y1 NONE
       incr boxes
     }
+    set kept {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend kept [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    dict set guides [$net getName] $kept
+    $net clearGuides
     $net setSpecial
     lappend held $net
   }
@@ -90,12 +104,20 @@ proc held_wires::fix { nets } {
   return $held
 }
 
-# Special wires removed again, and the nets made ordinary
+# Special wires removed again, the nets made ordinary and their guides put
+# back
 proc held_wires::release { nets } {
+  variable guides
   foreach net $nets {
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
     }
     $net clearSpecial
+    foreach kept [dict get $guides [$net getName]] {
+      lassign $kept layer via_layer x0 y0 x1 y1 congested jumper terminal
+      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $terminal
+    }
   }
 }
