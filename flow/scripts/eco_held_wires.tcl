@@ -1,123 +1,130 @@
 # ----------------------------------------------------------------------------
 # eco_held_wires.tcl
-# Clock wires held as fixed special wires while the ECO stage routes
+# Clock and rule wires put back where the ECO stage's router changed them
 # ----------------------------------------------------------------------------
 
 # Sourced by eco_route.tcl after eco_spacing.tcl, whose shape reader it
 # uses. The detailed router rips up every net in a window that it repairs,
 # clock nets with their rules too: in run 17's base hold stage it moved a
 # via of delaynet_18_clk by 72 nm and left a rerouted wire 0.032 um from it
-# on M3, against the rule's 0.036 um. A special net is not routed, and its
-# special wires are fixed shapes to the router. Each held net is therefore
-# made special while the router runs, with a fixed special wire that holds
-# its vias and metal shapes, and its own wire is left as it is. On M3 to
-# M7 the metal shapes of a net with a rule are widened on every side by the
-# difference between the rule's spacing and the layer's own, so that a
-# wire that keeps the layer's spacing to the widened shape keeps the rule's
-# to the real one. On M1 and M2 the rules' spacing is the layer's own while
-# the router runs (eco_route.tcl), and the shapes are not widened there.
+# on M3, against the rule's 0.036 um. Holding the nets as fixed special
+# wires instead made the clock wires on M1 and M2 obstacles to the pins
+# beside them (6,766 violations that the router did not clear, and
+# DRT-1231), so the stage keeps a copy of each held net's wire before
+# routing. Where the router has changed one, the copy is put back, the nets
+# that the router changed and that come within a window around the changed
+# shapes lose their wires, and the router runs again.
 
 namespace eval held_wires {
-  variable widened_layers {M3 M4 M5 M6 M7}
-  variable guides [dict create]
+  variable copies [dict create]
+  # Half the width of the window around changed shapes, in um
+  variable window_um 1.0
 }
 
-# The router also reads the route guides of a special net, and stops on
-# them (DRT-0218, guide not connected to the design), so each held net's
-# guides are kept aside and taken off while it is special.
-
-# Each net's special wire, with the count of boxes; returns the nets held
-proc held_wires::fix { nets } {
-  variable widened_layers
-  variable guides
+# A copy of each held net's wire, in a wire of the block that no net owns
+proc held_wires::keep { nets } {
+  variable copies
   set block [ord::get_db_block]
-  set tech  [ord::get_db_tech]
-  set die   [$block getDieArea]
-  set iterator   [odb::dbWirePathItr]
-  set path       [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set held  {}
-  set boxes 0
-  set grown 0
+  # A wire of no net draws ODB-0062 on every copy
+  suppress_message ODB 62
   foreach net $nets {
     set wire [$net getWire]
-    if { $wire == "NULL" || [$net isSpecial] } {
+    if { $wire == "NULL" } {
       continue
     }
-    set growth [dict create]
-    set rule [$net getNonDefaultRule]
-    if { $rule != "NULL" } {
-      foreach name $widened_layers {
-        set layer      [$tech findLayer $name]
-        set layer_rule [$rule getLayerRule $layer]
-        if { $layer_rule != "NULL" && [$layer_rule getSpacing] > [$layer getSpacing] } {
-          dict set growth $name [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
-        }
-      }
-    }
-    set swire [odb::dbSWire_create $net FIXED]
-
-    # Vias, for their cuts
-    $iterator begin $wire
-    while { [$iterator getNextPath $path] } {
-      while { [$iterator getNextShape $path_shape] } {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if { ![$shape isVia] } {
-          continue
-        }
-        set via [$shape getTechVia]
-        if { $via == "NULL" } {
-          set via [$shape getVia]
-        }
-        lassign [$shape getViaXY] x y
-        odb::dbSBox_create $swire $via $x $y NONE
-        incr boxes
-      }
-    }
-
-    # Metal of segments, vias and patches, widened where the rule asks
-    foreach shape [clock_spacing::wire_shapes $net] {
-      lassign $shape name x0 y0 x1 y1
-      if { [dict exists $growth $name] } {
-        set d  [dict get $growth $name]
-        set x0 [expr {max($x0 - $d, [$die xMin])}]
-        set y0 [expr {max($y0 - $d, [$die yMin])}]
-        set x1 [expr {min($x1 + $d, [$die xMax])}]
-        set y1 [expr {min($y1 + $d, [$die yMax])}]
-        incr grown
-      }
-      odb::dbSBox_create $swire [$tech findLayer $name] $x0 $y0 $x1 $y1 NONE
-      incr boxes
-    }
-    set kept {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend kept [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    dict set guides [$net getName] $kept
-    $net clearGuides
-    $net setSpecial
-    lappend held $net
+    set copy [odb::dbWire_create $block 0]
+    $copy append $wire
+    dict set copies [$net getName] $copy
   }
-  utl::info FLW 963 "[llength $held] clock and rule nets held as fixed special wires while routing ($boxes boxes, $grown widened to their rule)."
-  return $held
+  return [dict size $copies]
 }
 
-# Special wires removed again, the nets made ordinary and their guides put
-# back
-proc held_wires::release { nets } {
-  variable guides
-  foreach net $nets {
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    foreach kept [dict get $guides [$net getName]] {
-      lassign $kept layer via_layer x0 y0 x1 y1 congested jumper terminal
-      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-      $guide setIsJumper $jumper
-      $guide setIsConnectedToTerm $terminal
+# Shapes of a net that are in one list and not the other, as boxes
+proc held_wires::changed_boxes { before after } {
+  set old [dict create]
+  foreach shape $before {
+    dict set old [lrange $shape 0 4] 1
+  }
+  set new [dict create]
+  foreach shape $after {
+    dict set new [lrange $shape 0 4] 1
+  }
+  set boxes {}
+  dict for {box _} $old {
+    if { ![dict exists $new $box] } {
+      lappend boxes [lrange $box 1 4]
     }
   }
+  dict for {box _} $new {
+    if { ![dict exists $old $box] } {
+      lappend boxes [lrange $box 1 4]
+    }
+  }
+  return $boxes
+}
+
+# Each named net's wire replaced by its copy. Returns the windows around the
+# shapes that differed, in database units.
+proc held_wires::restore { names } {
+  variable copies
+  variable window_um
+  set block  [ord::get_db_block]
+  set margin [expr {int($window_um * [$block getDbUnitsPerMicron])}]
+  set windows {}
+  foreach name $names {
+    if { ![dict exists $copies $name] } {
+      continue
+    }
+    set net    [$block findNet $name]
+    set copy   [dict get $copies $name]
+    set before [clock_spacing::wire_shapes $net]
+    set wire   [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    set wire [odb::dbWire_create $net]
+    $wire append $copy
+    foreach box [changed_boxes $before [clock_spacing::wire_shapes $net]] {
+      lassign $box x0 y0 x1 y1
+      lappend windows [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+                            [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    }
+  }
+  return $windows
+}
+
+# Nets of the list with a wire shape inside one of the windows
+proc held_wires::nets_in_windows { nets windows } {
+  set found {}
+  foreach net $nets {
+    if { [$net getWire] == "NULL" } {
+      continue
+    }
+    foreach shape [clock_spacing::wire_shapes $net] {
+      lassign $shape layer x0 y0 x1 y1
+      set inside 0
+      foreach window $windows {
+        lassign $window wx0 wy0 wx1 wy1
+        if { $x0 <= $wx1 && $x1 >= $wx0 && $y0 <= $wy1 && $y1 >= $wy0 } {
+          set inside 1
+          break
+        }
+      }
+      if { $inside } {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# The copies removed, so that the database keeps no wire without a net
+proc held_wires::discard { } {
+  variable copies
+  dict for {name copy} $copies {
+    odb::dbWire_destroy $copy
+  }
+  set copies [dict create]
+  unsuppress_message ODB 62
 }

@@ -293,10 +293,10 @@ utl::info FLW 956 "[llength $reroute] nets to route, $marked_alone of them marke
 # afterwards, so that the rules hold from M3 up. The stage fails below if
 # the shapes of any clock net's wire, or of any net that has a rule, have
 # changed, or if a rerouted wire lies nearer to a rule wire than the rule
-# on M3 to M7. While the router runs, every held net with a wire stands as
-# a fixed special wire, widened to its rule on M3 to M7
-# (eco_held_wires.tcl), since the router otherwise rips up clock wires in
-# the windows that it repairs.
+# on M3 to M7. The router rips up clock wires too in the windows that it
+# repairs, so a changed clock or rule wire is put back from a copy and the
+# nets beside it are routed again (eco_held_wires.tcl), as is any wire
+# nearer to a rule wire than the rule.
 set relaxed {}
 foreach rule [$block getNonDefaultRules] {
   foreach name {M1 M2} {
@@ -316,33 +316,37 @@ append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 
-set held_special [held_wires::fix $held_nets]
-
 # The router may stop with DRT-1231 on a pin without access point, also on
 # nets that were not changed. Those nets lose their wires too, and the
 # router runs again. The error carries only its number, so the router's log
 # is kept in a file of its own to find the pins.
-set max_attempts 3
 set access_rerouted {}
-for { set attempt 1 } { 1 } { incr attempt } {
-  set log $::env(LOG_DIR)/eco_route_drt_$attempt.log
-  utl::teeFileBegin $log
-  set failed [catch { detailed_route {*}$route_args } message]
-  utl::teeFileEnd
-  if { !$failed } {
-    break
+proc route_with_access_retries { stem } {
+  global route_args access_rerouted
+  set max_attempts 3
+  for { set attempt 1 } { 1 } { incr attempt } {
+    set log $::env(LOG_DIR)/${stem}_$attempt.log
+    utl::teeFileBegin $log
+    set failed [catch { detailed_route {*}$route_args } message]
+    utl::teeFileEnd
+    if { !$failed } {
+      break
+    }
+    if { $message ne "DRT-1231" || $attempt == $max_attempts } {
+      error $message
+    }
+    set nets [access_failures $log]
+    if { [llength $nets] == 0 } {
+      utl::error FLW 957 "DRT-1231 names no net of the design ($log)."
+    }
+    lappend access_rerouted {*}$nets
+    utl::info FLW 958 "DRT-1231 on [llength $nets] nets: [lmap net $nets { $net getName }]. Their wires are destroyed and routing runs again."
+    destroy_wires $nets
   }
-  if { $message ne "DRT-1231" || $attempt == $max_attempts } {
-    error $message
-  }
-  set nets [access_failures $log]
-  if { [llength $nets] == 0 } {
-    utl::error FLW 957 "DRT-1231 names no net of the design ($log)."
-  }
-  lappend access_rerouted {*}$nets
-  utl::info FLW 958 "DRT-1231 on [llength $nets] nets: [lmap net $nets { $net getName }]. Their wires are destroyed and routing runs again."
-  destroy_wires $nets
 }
+
+held_wires::keep $held_nets
+route_with_access_retries eco_route_drt
 
 # Rerouted nets can break the antenna rules again
 for { set round 1 } { $round <= 3 } { incr round } {
@@ -353,7 +357,82 @@ for { set round 1 } { $round <= 3 } { incr round } {
   detailed_route {*}$route_args
 }
 
-held_wires::release $held_special
+# Clock and rule wires that the router changed are put back, and the nets
+# that the router changed within a micron of those shapes are routed again;
+# so are nets with a wire nearer to a rule wire than the rule on M3 to M7.
+# The checks below fail the stage on what is left after the last round.
+proc held_changed { } {
+  global held_before held_nets
+  set held_now [wire_shapes $held_nets]
+  set changed {}
+  dict for {name shapes} $held_before {
+    if { $shapes ne [dict get $held_now $name] } {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
+# Nets that the stage routed or whose wires the router changed, without a rule
+proc stage_changed_nets { } {
+  global block wires_before reroute access_rerouted restore_rerouted
+  set nets [concat $reroute $access_rerouted $restore_rerouted]
+  set wires_now [wire_state]
+  dict for {name sum} $wires_before {
+    set net [$block findNet $name]
+    if { [dict exists $wires_now $name] && [dict get $wires_now $name] ne $sum
+         && [$net getNonDefaultRule] == "NULL" && [$net getSigType] ne "CLOCK" } {
+      lappend nets $net
+    }
+  }
+  set unique [dict create]
+  foreach net $nets {
+    dict set unique [$net getName] $net
+  }
+  return [dict values $unique]
+}
+
+# Nets with an approach nearer than a rule, from the measurement's report
+proc nets_below_rule { nets } {
+  global block
+  set file [file rootname $::env(ECO_REPORT)]_spacing_round.rpt
+  set channel [open $file w]
+  measure_clock_spacing $nets $channel {M3 M4 M5 M6 M7}
+  close $channel
+  set below [dict create]
+  set channel [open $file]
+  while { [gets $channel line] >= 0 } {
+    if { [regexp {^below (\S+) } $line -> name] } {
+      dict set below $name [$block findNet $name]
+    }
+  }
+  close $channel
+  return [dict values $below]
+}
+
+set restore_rerouted {}
+set restore_rounds 0
+set max_restore_rounds 3
+while { 1 } {
+  set changed_held [held_changed]
+  set near [nets_below_rule [stage_changed_nets]]
+  if { ([llength $changed_held] == 0 && [llength $near] == 0) || $restore_rounds == $max_restore_rounds } {
+    break
+  }
+  incr restore_rounds
+  set windows [held_wires::restore $changed_held]
+  set beside [held_wires::nets_in_windows [stage_changed_nets] $windows]
+  set again [dict create]
+  foreach net [concat $beside $near] {
+    dict set again [$net getName] $net
+  }
+  set again [dict values $again]
+  utl::info FLW 964 "Round $restore_rounds: [llength $changed_held] clock or rule nets that the router changed put back ([lrange $changed_held 0 9]), [llength $beside] nets beside them and [llength $near] nets nearer than a rule routed again."
+  lappend restore_rerouted {*}$again
+  destroy_wires $again
+  route_with_access_retries eco_route_restore_$restore_rounds
+}
+held_wires::discard
 
 foreach entry $relaxed {
   lassign $entry layer_rule spacing
@@ -402,7 +481,7 @@ check_routed "Output"
 
 # Untouched nets whose wires the router changed while repairing its windows
 set rerouted [dict create]
-foreach net [concat $reroute $access_rerouted] {
+foreach net [concat $reroute $access_rerouted $restore_rerouted] {
   dict set rerouted [$net getName] 1
 }
 set disturbed_wires 0
@@ -427,7 +506,7 @@ dict for {name shapes} $held_before {
 
 # Rerouted wires, and other wires that the router changed, against the
 # clock nets' rules on M3 to M7
-set spacing_nets [concat $reroute $access_rerouted]
+set spacing_nets [concat $reroute $access_rerouted $restore_rerouted]
 dict for {name sum} $wires_before {
   set net [$block findNet $name]
   if { ![dict exists $rerouted $name] && [dict exists $wires_after $name]
@@ -478,6 +557,8 @@ puts $report [format "%-32s %.2f%%" "Share added or moved"          [expr {100.0
 puts $report [format "%-32s %d" "Nets with changed pins"          [llength $changed]]
 puts $report [format "%-32s %d" "Nets rerouted"                   [llength $reroute]]
 puts $report [format "%-32s %d" "Nets rerouted after DRT-1231"    [llength $access_rerouted]]
+puts $report [format "%-32s %d" "Rounds putting back clock wires" $restore_rounds]
+puts $report [format "%-32s %d" "Nets rerouted in those rounds"   [llength $restore_rerouted]]
 puts $report [format "%-32s %d" "Other nets whose wires changed"  $disturbed_wires]
 puts $report [format "%-32s %d" "Clock nets held"                 [llength $held_nets]]
 puts $report [format "%-32s %d" "Clock nets with changed shapes"  [llength $clock_changed]]
