@@ -1131,6 +1131,25 @@ approaches on 12 nets on M3 to M6, the nearest 0.018 um on M3 and 0.024 um
 on M4 and M5 (rule 0.048 um), all beside the walkers' gated-clock clone
 nets near the table port.
 
+The router also rips up clock wires in the windows that it repairs. In
+run 17's base hold stage (136 changed nets, rules kept from M3 up) it moved
+one via of ``delaynet_18_clk`` by 72 nm, with a short M2 and M3 jog, and a
+rerouted walker net then lay 0.032 um from that clock wire on M3 (rule
+0.036 um); the stage failed on both (FLW-0961 and FLW-0962). Holding the
+clock and rule nets as fixed special wires while the router ran was tried
+next: their M1 and M2 shapes then stood as obstacles at the pins beside
+them, the router kept 6,766 violations through two iterations and stopped
+on a pin without access point (DRT-1231), and that try was stopped.
+
+The stage therefore keeps a copy of every clock and rule net's wire before
+routing (``flow/scripts/eco_held_wires.tcl``). After routing, a clock or
+rule wire that the router changed is put back from its copy, every net
+that the stage routed or changed and that has a shape within 1 um of the
+changed shapes loses its wire, as does every net with an approach nearer
+than a rule on M3 to M7, and the router runs again; up to three rounds.
+The stage still fails on a changed clock or rule wire or an approach
+nearer than a rule left after the last round.
+
 15 Power grid
 =============
 

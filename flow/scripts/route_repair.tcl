@@ -53,12 +53,45 @@ proc read_violations { report } {
 }
 
 # ============================================================================
+# The routed base under the ECO stage's rules
+# ============================================================================
+
+# A router that loads the routed database again flags shapes that its own
+# final check passed. In run 17's base, a via of the clock net
+# delaynet_18_clk stood 0.032 um from another net's via on M3, against the
+# clock rule's 0.036 um, and the hold stage's router, which keeps the rules
+# from M3 up, fixed it by moving the clock wire, which that stage must not
+# change. The router therefore loads the routed base once here, with the
+# rules as the ECO stage routes with them (their M1 and M2 spacing lowered
+# to the layers' own, specification section 14.2), and repairs what it
+# finds, clock wires included, before any later stage holds them.
+set block   [ord::get_db_block]
+set relaxed {}
+foreach rule [$block getNonDefaultRules] {
+  foreach name {M1 M2} {
+    set layer      [[ord::get_db_tech] findLayer $name]
+    set layer_rule [$rule getLayerRule $layer]
+    if { $layer_rule != "NULL" && [$layer_rule getSpacing] > [$layer getSpacing] } {
+      lappend relaxed [list $layer_rule [$layer_rule getSpacing]]
+      $layer_rule setSpacing [$layer getSpacing]
+    }
+  }
+}
+set report $reports/5_3_route_reload_drc.rpt
+detailed_route {*}$route_args -output_drc $report
+foreach entry $relaxed {
+  lassign $entry layer_rule spacing
+  $layer_rule setSpacing $spacing
+}
+utl::info FLW 933 "Routed base loaded again with the M1 and M2 spacing of [llength $relaxed] rule layers lowered: [lindex [read_violations $report] 0] violations left."
+
+# ============================================================================
 # Check, remove, route again
 # ============================================================================
 
 # Diodes from antenna repair are routed in the same pass as the nets that
-# violate spacing or width
-set report $reports/5_route_drc.rpt
+# violate spacing or width. The first round reads the report of the pass
+# above.
 for { set round 1 } { $round <= $max_rounds } { incr round } {
   set diodes 0
   if { [check_antennas -report_file $reports/5_3_route_repair_antennas.log-$round] } {
