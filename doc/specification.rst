@@ -1150,6 +1150,18 @@ than a rule on M3 to M7, and the router runs again; up to three rounds.
 The stage still fails on a changed clock or rule wire or an approach
 nearer than a rule left after the last round.
 
+In run 17 the rounds did not serve: the router moved the same clock via
+again after each. The cause was in the base. There the clock via stood
+0.032 um from a via of another net (``u_miss/g_walker[5].u_walker/_0562_``)
+on the same M3 track, nearer than the rule, and the base's router had
+passed it in its final check; a router that loads the base with the rule
+kept on M3 finds the approach and clears it by moving the clock wire. The
+repair stage after detailed routing (``flow/scripts/route_repair.tcl``)
+therefore loads the routed base once more with the rules as the ECO stage
+routes with them and repairs what the router then finds, while the clock
+wires may still change. Later stages then start from a base in which the
+router has nothing of its own to clear beside a clock wire.
+
 15 Power grid
 =============
 

@@ -28,6 +28,7 @@ Run   Record                      Stage         Commit     WNS      TNS       Ho
 14    `revb_trial`_               ECO, route    a87e8e7    n/a      n/a       n/a       n/a    n/a      not recorded
 15    `revb_eco`_                 ECO, GDS      61e5ba5    +15.7    0         +0.7      n/a    0        9,382
 16    `hold_stage`_               GDS           7067705    +13.8    0         +5.7      0      0        9,387
+17    `release_trial`_            hold stage    1c30c92    n/a      n/a       n/a       0      0        not recorded
 ====  ==========================  ============  =========  =======  ========  ========  =====  =======  ==========================
 
 Slack at placement is with ideal clocks and placement parasitics, and the hold
@@ -67,6 +68,10 @@ Run 16 built commit b5ac6cd's base through detailed routing and took it
 through the hold stage and final stage of commit 7067705; its figures are
 sign-off's, and its hold figure is an internal path (every port path keeps
 at least +15.1 ps at FF).
+Run 17 built commit 1c30c92 from a fresh clone through detailed routing,
+whose DRC figure is the router's count; its base hold stage failed on a
+clock wire that its router changed, and the stage was changed and tried
+again on the same routed base (its record).
 
 .. _first_synthesis: first_synthesis.rst
 .. _trial_placement: trial_placement.rst
@@ -84,3 +89,4 @@ at least +15.1 ps at FF).
 .. _revb_trial: revb_trial.rst
 .. _revb_eco: revb_eco.rst
 .. _hold_stage: hold_stage.rst
+.. _release_trial: release_trial.rst

@@ -1,0 +1,100 @@
+==================================================================
+Run 17: the release build, stopped at the base's hold stage
+==================================================================
+
+Run 17 was to be release 1.1: one ``make signoff`` from a fresh clone of
+commit 1c30c92 with an empty build folder, at the committed thread counts.
+It built the base through detailed routing and failed in the base's hold
+stage, on a clock wire that the stage's router changed. The stage was then
+changed four times (commits f6b7f0f, 160c9e6, 50f17c5 and 70c4353) and
+``make signoff`` was started again in the same clone after each, which
+redid only the stages whose inputs had changed. No release was made.
+
+1 Stages to detailed routing
+============================
+
+Stage times from the flow's log table, with the first 20 characters of each
+database's SHA-1. A revision B trial was started beside the router at three
+threads and stopped by the kernel's out-of-memory killer after about 40
+minutes (its router at 25 GB beside the base's at 28 GB); the base's router
+ran on.
+
+=====================  =========  ====================
+Stage                  Time (s)   ``.odb`` SHA-1
+=====================  =========  ====================
+``1_2_yosys``          123        f0c8573c923ea2114a8b
+``3_3_place_gp``       227        f5b5d802c6a27881680b
+``3_5_place_dp``       75         36975157a80f8be53039
+``4_1_cts``            323        72d63d0ca60494be0cfc
+``5_1_grt``            642        057fa76a784aa39dd5b5
+``5_2_route``          4,742      925d298ffd8c37ade26f
+``5_3_fillcell``       35         1162b0941de1bf268d28
+=====================  =========  ====================
+
+Detailed placement gave the same database as run 16 and the review's build,
+and the clock tree another one, as expected for a build in another folder
+(specification, section 19). Detailed routing took 1 h 19 min at 12
+threads and ended with no violation.
+
+2 Hold stage
+============
+
+The hold stage found 66 endpoints below its targets on the extraction and
+added 68 ``BUFx2_ASAP7_75t_R``. Worst hold at FF, in ps, from the stage's
+summary (after: with the changed nets estimated, before routing them):
+
+==========================  =========  =========
+Group                       Before FF  After FF
+==========================  =========  =========
+Request inputs              +4.3       +15.5
+Table inputs                +4.7       +15.4
+Scan inputs                 +1.2       +15.1
+Resets                      +7.2       +21.9
+Internal                    +7.6       +10.8
+==========================  =========  =========
+
+The router routed the 136 changed nets to no violation in four iterations
+(38, 6, 10, 0), and the stage failed on its own checks:
+
+- FLW-0961: the router had changed the wire of one clock net,
+  ``delaynet_18_clk``: one via moved 72 nm, with a short jog on M2 and M3.
+- FLW-0962: a rerouted walker net (``u_miss/g_walker[6].u_walker/_2118_``)
+  lay 0.032 um from that clock wire on M3, against the rule's 0.036 um.
+
+No cell had been placed within 1.5 um of the clock via. In the base, that
+via stood 0.032 um from a via of ``u_miss/g_walker[5].u_walker/_0562_`` on
+the same M3 track, nearer than the rule, which the base's router had passed
+in its final check. The hold stage's router, which keeps the rules from M3
+up, found that approach when it loaded the base and fixed it by moving the
+clock wire.
+
+Tries that followed, each from the same routed base:
+
+=========  ==============================================  ==========================================
+Commit     Change                                          Outcome
+=========  ==============================================  ==========================================
+f6b7f0f    clock and rule nets held as fixed special       the router stopped on their route guides
+           wires while the router runs                     (DRT-0218)
+160c9e6    the same, with their guides taken off           6,792 and 6,766 violations after the first
+                                                           two iterations, then DRT-1231; stopped
+50f17c5    the changed clock wire put back from a copy,    the router changed the same clock net
+           the nets beside it routed again                 again after the first and the second
+                                                           round; stopped before the third
+70c4353    the repair stage loads the routed base once     see below
+           more under the hold stage's rules
+=========  ==============================================  ==========================================
+
+As fixed special wires, the clock nets' M1 and M2 shapes became obstacles
+at the pins beside them, which the router could not clear. Put back, the
+clock via met the walker net's via again, and the router moved it again.
+The cause is in the base, so the last change repairs the base: the repair
+stage runs the router once more on the routed base with the hold stage's
+rules, while the clock wires may still change.
+
+3 Not run
+=========
+
+* The repair stage of commit 70c4353 and everything after it: see the
+  section below, where its outcome is recorded if the run reached it.
+* Revision B, its sign-off and the hand-off views of both revisions.
+* ``signoff run ... --release``.
