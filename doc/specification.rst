@@ -1159,8 +1159,13 @@ kept on M3 finds the approach and clears it by moving the clock wire. The
 repair stage after detailed routing (``flow/scripts/route_repair.tcl``)
 therefore loads the routed base once more with the rules as the ECO stage
 routes with them and repairs what the router then finds, while the clock
-wires may still change. Later stages then start from a base in which the
-router has nothing of its own to clear beside a clock wire.
+wires may still change. On run 17's base it found that one violation and
+moved the clock via exactly as the hold stage's router had. The hold stage
+on that repaired base changed the wire of ``delaynet_18_clk`` again in its
+first routing, with no approach nearer than a rule, and its first put-back
+round rerouted two nets beside it. Why the router moves that wire when it
+routes the hold buffers' nets is not known, and the hold stage does not
+yet pass on run 17's base.
 
 15 Power grid
 =============

@@ -91,10 +91,32 @@ The cause is in the base, so the last change repairs the base: the repair
 stage runs the router once more on the routed base with the hold stage's
 rules, while the clock wires may still change.
 
-3 Not run
+3 Repair stage under the hold stage's rules
+==========================================
+
+With commit 70c4353 the repair stage loaded the routed base once more with
+the rules' M1 and M2 spacing lowered (238 rule layers) and ran the router:
+it found one violation in the whole block in its first iteration and none
+after its second (27 min 48 s at 12 threads, 29 GB)::
+
+    [INFO FLW-0933] Routed base loaded again with the M1 and M2 spacing of 238 rule layers lowered: 0 violations left.
+
+The wire of ``delaynet_18_clk`` in the repaired base is, shape for shape,
+the one that the hold stage's router had made in the first try: the same
+via moved by 72 nm. The hold stage then started again from this base. It
+added the same 68 buffers, and the router routed the 136 changed nets to
+no violation in four iterations (34, 6, 10, 0), but changed the wire of
+``delaynet_18_clk`` once more::
+
+    [INFO FLW-0964] Round 1: 1 clock or rule nets that the router changed put back (delaynet_18_clk), 2 nets beside them and 0 nets nearer than a rule routed again.
+
+So the approach in the base was one cause, and the router moves that clock
+wire for a reason that was not found. The second and third rounds were
+still running when this record was written.
+
+4 Not run
 =========
 
-* The repair stage of commit 70c4353 and everything after it: see the
-  section below, where its outcome is recorded if the run reached it.
-* Revision B, its sign-off and the hand-off views of both revisions.
+* Revision B, its sign-off and the hand-off views of both revisions, unless
+  recorded below.
 * ``signoff run ... --release``.
