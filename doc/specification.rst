@@ -1163,9 +1163,11 @@ wires may still change. On run 17's base it found that one violation and
 moved the clock via exactly as the hold stage's router had. The hold stage
 on that repaired base changed the wire of ``delaynet_18_clk`` again in its
 first routing, with no approach nearer than a rule, and its first put-back
-round rerouted two nets beside it. Why the router moves that wire when it
-routes the hold buffers' nets is not known, and the hold stage does not
-yet pass on run 17's base.
+round rerouted two nets beside it. In the repaired base the moved via
+stood 0.032 um from a via of another walker net on its new M3 track: the
+router that clears such an approach on loading makes a new one when it
+moves the wire, and passes it. The hold stage does not yet pass on
+run 17's base.
 
 15 Power grid
 =============

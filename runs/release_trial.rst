@@ -110,9 +110,14 @@ no violation in four iterations (34, 6, 10, 0), but changed the wire of
 
     [INFO FLW-0964] Round 1: 1 clock or rule nets that the router changed put back (delaynet_18_clk), 2 nets beside them and 0 nets nearer than a rule routed again.
 
-So the approach in the base was one cause, and the router moves that clock
-wire for a reason that was not found. The second and third rounds were
-still running when this record was written.
+In the repaired base the moved clock via stands on the next M3 track, at
+x = 95.085 um, and 0.032 um below a via of
+``u_miss/g_walker[6].u_walker/_2118_`` on that track: the router that moved
+it made a new approach of the same kind, nearer than the rule, and its own
+final check passed it again. So the router keeps the rule beside a via end
+on M3 when it loads such a pair, but not when it makes one, and each pass
+that moves the clock via leaves the next pass something to clear. The
+second round was stopped.
 
 4 Not run
 =========
