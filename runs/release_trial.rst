@@ -119,7 +119,25 @@ on M3 when it loads such a pair, but not when it makes one, and each pass
 that moves the clock via leaves the next pass something to clear. The
 second round was stopped.
 
-4 Not run
+4 The put-back wire held as a fixed special wire
+===============================================
+
+A last trial, not kept in the flow: in each put-back round, the clock net
+put back stood as a fixed special wire (its vias and metal, widened to the
+rule on M3 to M7, its guides set aside) while the nets beside it were
+routed again, and was made ordinary afterwards. The hold stage ran once
+more on the repaired base. Its first routing ended as before (34, 6, 10, 0
+violations) with ``delaynet_18_clk`` changed; in each of the three rounds
+the router routed the two nets beside it to no violation (2, 0)::
+
+    [INFO FLW-0963] 1 clock and rule nets held as fixed special wires while routing (47 boxes, 24 widened to their rule).
+
+and yet after each round the net's wire differed from its copy again. The
+router does not route a special net, so either it rewrote the net's wire
+when it wrote its result back, or the copy that was put back differed; which
+of the two was not found before the session ended.
+
+5 Not run
 =========
 
 * Revision B, its sign-off and the hand-off views of both revisions, unless
