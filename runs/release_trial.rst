@@ -132,10 +132,13 @@ the router routed the two nets beside it to no violation (2, 0)::
 
     [INFO FLW-0963] 1 clock and rule nets held as fixed special wires while routing (47 boxes, 24 widened to their rule).
 
-and yet after each round the net's wire differed from its copy again. The
-router does not route a special net, so either it rewrote the net's wire
-when it wrote its result back, or the copy that was put back differed; which
-of the two was not found before the session ended.
+and yet after each round the net's wire differed from its copy again, and
+the stage failed on it (FLW-0961). The final database's wire of
+``delaynet_18_clk`` is, shape for shape, the one of the base before the
+repair stage's pass (the via back at x = 95.013 um), not the repaired
+base's that the copy held. The router thus moved the via back in its first
+pass of the hold stage, and its later passes left that wire in place of
+the copy put back; how the copy was lost there was not traced.
 
 5 Not run
 =========
