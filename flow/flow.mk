@@ -59,7 +59,7 @@ REPAIR_INPUTS       = $(FLOW_STAMPS)/route.sum flow/scripts/route_repair.tcl
 HOLD_INPUTS         = $(FLOW_STAMPS)/repair.sum flow/config.mk:Hold_repair constraints/func.sdc \
                       flow/scripts/hold_extract.tcl flow/scripts/hold_repair.tcl flow/scripts/hold_groups.tcl \
                       flow/scripts/eco_route.tcl flow/scripts/eco_shapes.tcl flow/scripts/eco_spacing.tcl \
-                      flow/scripts/eco_held_wires.tcl flow/hold.mk
+                      flow/scripts/eco_rule_wires.tcl flow/hold.mk
 FINAL_INPUTS        = $(FLOW_STAMPS)/hold.sum flow/config.mk:Final
 
 # The settings from the clock tree on are left out of the synthesis checksum

@@ -8,7 +8,7 @@ SPACING_OPENROAD    = openroad -no_init -no_splash -exit -threads 2
 SPACING_SCRIPT      = flow/scripts/eco_spacing.tcl
 
 # A variant's final database and the nets that its ECO and hold stages
-# rerouted (make check-clock-spacing FLOW_VARIANT=revb). SPACING_ECO_REPORT may name
+# rerouted or measured (make check-clock-spacing FLOW_VARIANT=revb). SPACING_ECO_REPORT may name
 # several reports of the stage's script. SPACING_NET_FILE, a file of net
 # names one a line, stands in for them.
 SPACING_ODB         ?= $(FLOW_RESULTS)/6_final.odb
@@ -42,7 +42,7 @@ ifeq ($(SPACING_NET_FILE),)
 	@for report in $(SPACING_ECO_REPORT); do \
 	  test -s $$report || { echo "CLOCK SPACING FAIL: no ECO report $$report"; exit 1; }; \
 	done
-	@sed -n 's/^rerouted //p' $(SPACING_ECO_REPORT) > $(SPACING_DIR)/nets.txt
+	@sed -n 's/^rerouted //p; s/^measured //p' $(SPACING_ECO_REPORT) | sort -u > $(SPACING_DIR)/nets.txt
 else
 	@cp $(SPACING_NET_FILE) $(SPACING_DIR)/nets.txt
 endif

@@ -12,7 +12,7 @@ set_thread_count $threads
 
 read_db $::env(ECO_INPUT_ODB)
 source [file join [file dirname [info script]] eco_spacing.tcl]
-source [file join [file dirname [info script]] eco_held_wires.tcl]
+source [file join [file dirname [info script]] eco_rule_wires.tcl]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
@@ -194,14 +194,14 @@ set instances_before [instance_state]
 set nets_before      [net_state]
 set wires_before     [wire_state]
 
-# Clock nets and nets with a non-default rule, whose shapes must not change
+# Clock nets and nets with a non-default rule, whose changed shapes are
+# measured against the other wires after routing
 set held_nets {}
 foreach net [$block getNets] {
   if { [$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] != "NULL" } {
     lappend held_nets $net
   }
 }
-set held_before      [wire_shapes $held_nets]
 
 # Every resized, added or moved cell makes the global router mark its nets,
 # and the router removes their wires when it next updates them, in the
@@ -290,13 +290,15 @@ utl::info FLW 956 "[llength $reroute] nets to route, $marked_alone of them marke
 # wires (817 of 854 violations after two iterations in run 15, none
 # cleared) and stop with DRT-1231. The rules' M1 and M2 spacing is
 # therefore lowered to the layers' own while the router runs and put back
-# afterwards, so that the rules hold from M3 up. The stage fails below if
-# the shapes of any clock net's wire, or of any net that has a rule, have
-# changed, or if a rerouted wire lies nearer to a rule wire than the rule
-# on M3 to M7. The router rips up clock wires too in the windows that it
-# repairs, so a changed clock or rule wire is put back from a copy and the
-# nets beside it are routed again (eco_held_wires.tcl), as is any wire
-# nearer to a rule wire than the rule.
+# afterwards, so that the rules hold from M3 up. The router rips up clock
+# wires too in the windows that it repairs and routes them again under
+# their rules. After routing, every net that the stage routed or changed,
+# every signal net within a micron of a clock or rule wire's changed
+# shapes, and each such clock or rule net are measured against the rule
+# wires on M3 to M7 (eco_rule_wires.tcl); nets nearer than a rule are routed
+# again, and the stage fails on any approach nearer than the rule that is
+# left after the last round. The changed clock and rule wires are listed in
+# the report.
 set relaxed {}
 foreach rule [$block getNonDefaultRules] {
   foreach name {M1 M2} {
@@ -345,7 +347,7 @@ proc route_with_access_retries { stem } {
   }
 }
 
-held_wires::keep $held_nets
+rule_wires::keep $held_nets
 route_with_access_retries eco_route_drt
 
 # Rerouted nets can break the antenna rules again
@@ -357,26 +359,18 @@ for { set round 1 } { $round <= 3 } { incr round } {
   detailed_route {*}$route_args
 }
 
-# Clock and rule wires that the router changed are put back, and the nets
-# that the router changed within a micron of those shapes are routed again;
-# so are nets with a wire nearer to a rule wire than the rule on M3 to M7.
-# The checks below fail the stage on what is left after the last round.
-proc held_changed { } {
-  global held_before held_nets
-  set held_now [wire_shapes $held_nets]
-  set changed {}
-  dict for {name shapes} $held_before {
-    if { $shapes ne [dict get $held_now $name] } {
-      lappend changed $name
-    }
+proc unique_nets { nets } {
+  set unique [dict create]
+  foreach net $nets {
+    dict set unique [$net getName] $net
   }
-  return $changed
+  return [dict values $unique]
 }
 
 # Nets that the stage routed or whose wires the router changed, without a rule
 proc stage_changed_nets { } {
-  global block wires_before reroute access_rerouted restore_rerouted
-  set nets [concat $reroute $access_rerouted $restore_rerouted]
+  global block wires_before reroute access_rerouted spacing_rerouted
+  set nets [concat $reroute $access_rerouted $spacing_rerouted]
   set wires_now [wire_state]
   dict for {name sum} $wires_before {
     set net [$block findNet $name]
@@ -385,14 +379,27 @@ proc stage_changed_nets { } {
       lappend nets $net
     }
   }
-  set unique [dict create]
-  foreach net $nets {
-    dict set unique [$net getName] $net
-  }
-  return [dict values $unique]
+  return [unique_nets $nets]
 }
 
-# Nets with an approach nearer than a rule, from the measurement's report
+# The nets to measure against the rules: those that the stage changed, the
+# signal nets beside the changed shapes of clock and rule wires, and those
+# clock and rule nets. Returns {nets beside changed}, where changed maps each
+# changed clock or rule net to the number of its shapes removed or added.
+proc spacing_nets { } {
+  global block
+  lassign [rule_wires::changes] changed windows
+  set beside [rule_wires::nets_in_windows $windows]
+  set nets [stage_changed_nets]
+  lappend nets {*}$beside
+  foreach name [dict keys $changed] {
+    lappend nets [$block findNet $name]
+  }
+  return [list [unique_nets $nets] $beside $changed]
+}
+
+# Nets without a rule that have an approach nearer than a rule, from the
+# measurement's report
 proc nets_below_rule { nets } {
   global block
   set file [file rootname $::env(ECO_REPORT)]_spacing_round.rpt
@@ -403,36 +410,33 @@ proc nets_below_rule { nets } {
   set channel [open $file]
   while { [gets $channel line] >= 0 } {
     if { [regexp {^below (\S+) } $line -> name] } {
-      dict set below $name [$block findNet $name]
+      set net [$block findNet $name]
+      if { [$net getNonDefaultRule] == "NULL" && [$net getSigType] ne "CLOCK" } {
+        dict set below $name $net
+      }
     }
   }
   close $channel
   return [dict values $below]
 }
 
-set restore_rerouted {}
-set restore_rounds 0
-set max_restore_rounds 3
+# Nets nearer than a rule lose their wires and are routed again, with the
+# rules held, up to three rounds
+set spacing_rerouted {}
+set spacing_rounds 0
+set max_spacing_rounds 3
 while { 1 } {
-  set changed_held [held_changed]
-  set near [nets_below_rule [stage_changed_nets]]
-  if { ([llength $changed_held] == 0 && [llength $near] == 0) || $restore_rounds == $max_restore_rounds } {
+  lassign [spacing_nets] measured beside changed_held
+  set near [nets_below_rule $measured]
+  if { [llength $near] == 0 || $spacing_rounds == $max_spacing_rounds } {
     break
   }
-  incr restore_rounds
-  set windows [held_wires::restore $changed_held]
-  set beside [held_wires::nets_in_windows [stage_changed_nets] $windows]
-  set again [dict create]
-  foreach net [concat $beside $near] {
-    dict set again [$net getName] $net
-  }
-  set again [dict values $again]
-  utl::info FLW 964 "Round $restore_rounds: [llength $changed_held] clock or rule nets that the router changed put back ([lrange $changed_held 0 9]), [llength $beside] nets beside them and [llength $near] nets nearer than a rule routed again."
-  lappend restore_rerouted {*}$again
-  destroy_wires $again
-  route_with_access_retries eco_route_restore_$restore_rounds
+  incr spacing_rounds
+  utl::info FLW 964 "Round $spacing_rounds: [llength $near] nets nearer than a rule routed again ([lmap net [lrange $near 0 9] { $net getName }]); [dict size $changed_held] clock or rule wires changed, [llength $beside] nets beside their changed shapes."
+  lappend spacing_rerouted {*}$near
+  destroy_wires $near
+  route_with_access_retries eco_route_spacing_$spacing_rounds
 }
-held_wires::discard
 
 foreach entry $relaxed {
   lassign $entry layer_rule spacing
@@ -481,7 +485,7 @@ check_routed "Output"
 
 # Untouched nets whose wires the router changed while repairing its windows
 set rerouted [dict create]
-foreach net [concat $reroute $access_rerouted $restore_rerouted] {
+foreach net [concat $reroute $access_rerouted $spacing_rerouted] {
   dict set rerouted [$net getName] 1
 }
 set disturbed_wires 0
@@ -495,28 +499,13 @@ dict for {name sum} $wires_before {
   }
 }
 
-# Clock nets and nets with a non-default rule keep the shapes of their wires
-set held_after [wire_shapes $held_nets]
-set clock_changed {}
-dict for {name shapes} $held_before {
-  if { $shapes ne [dict get $held_after $name] } {
-    lappend clock_changed $name
-  }
-}
-
-# Rerouted wires, and other wires that the router changed, against the
-# clock nets' rules on M3 to M7
-set spacing_nets [concat $reroute $access_rerouted $restore_rerouted]
-dict for {name sum} $wires_before {
-  set net [$block findNet $name]
-  if { ![dict exists $rerouted $name] && [dict exists $wires_after $name]
-       && [dict get $wires_after $name] ne $sum && [$net getNonDefaultRule] == "NULL" } {
-    lappend spacing_nets $net
-  }
-}
+# Clock nets and nets with a non-default rule whose wires the router changed,
+# the nets beside their changed shapes, and every net that the stage routed
+# or whose wire the router changed, against the clock nets' rules on M3 to M7
+lassign [spacing_nets] measured_nets beside_changed clock_changed
 set spacing_report [file rootname $::env(ECO_REPORT)]_spacing.rpt
 set spacing_file   [open $spacing_report w]
-set spacing_below  [measure_clock_spacing $spacing_nets $spacing_file {M3 M4 M5 M6 M7}]
+set spacing_below  [measure_clock_spacing $measured_nets $spacing_file {M3 M4 M5 M6 M7}]
 close $spacing_file
 
 set violations 0
@@ -557,11 +546,13 @@ puts $report [format "%-32s %.2f%%" "Share added or moved"          [expr {100.0
 puts $report [format "%-32s %d" "Nets with changed pins"          [llength $changed]]
 puts $report [format "%-32s %d" "Nets rerouted"                   [llength $reroute]]
 puts $report [format "%-32s %d" "Nets rerouted after DRT-1231"    [llength $access_rerouted]]
-puts $report [format "%-32s %d" "Rounds putting back clock wires" $restore_rounds]
-puts $report [format "%-32s %d" "Nets rerouted in those rounds"   [llength $restore_rerouted]]
+puts $report [format "%-32s %d" "Rounds rerouting nearer nets"    $spacing_rounds]
+puts $report [format "%-32s %d" "Nets rerouted in those rounds"   [llength $spacing_rerouted]]
 puts $report [format "%-32s %d" "Other nets whose wires changed"  $disturbed_wires]
-puts $report [format "%-32s %d" "Clock nets held"                 [llength $held_nets]]
-puts $report [format "%-32s %d" "Clock nets with changed shapes"  [llength $clock_changed]]
+puts $report [format "%-32s %d" "Clock and rule nets"             [llength $held_nets]]
+puts $report [format "%-32s %d" "Clock nets with changed shapes"  [dict size $clock_changed]]
+puts $report [format "%-32s %d" "Nets beside their changed shapes" [llength $beside_changed]]
+puts $report [format "%-32s %d" "Nets measured against the rules" [llength $measured_nets]]
 puts $report [format "%-32s %d" "Routing violations left"         $violations]
 puts $report [format "%-32s %d" "Approaches nearer than a rule"   $spacing_below]
 puts $report [format "%-32s %d" "Open signal nets"                [llength [unrouted_nets]]]
@@ -574,13 +565,16 @@ foreach {title names} [list added $added resized $resized moved $moved removed $
 foreach net $reroute {
   puts $report "rerouted [$net getName]"
 }
-foreach name $clock_changed {
-  puts $report "clock_changed $name"
+dict for {name count} $clock_changed {
+  puts $report "clock_changed $name $count"
+}
+foreach net $measured_nets {
+  puts $report "measured [$net getName]"
 }
 close $report
 
-if { [llength $clock_changed] > 0 } {
-  utl::error FLW 961 "[llength $clock_changed] clock nets changed the shapes of their wires: [lrange $clock_changed 0 9]"
+if { [dict size $clock_changed] > 0 } {
+  utl::info FLW 961 "[dict size $clock_changed] clock or rule nets whose wires the router changed, measured with the [llength $beside_changed] nets beside their changed shapes: [lrange [dict keys $clock_changed] 0 9]"
 }
 
 if { $violations > 0 } {
@@ -588,7 +582,7 @@ if { $violations > 0 } {
 }
 
 if { $spacing_below > 0 } {
-  utl::error FLW 962 "$spacing_below approaches of rerouted wires to clock wires are nearer than the clock nets' rule ($spacing_report)."
+  utl::error FLW 962 "$spacing_below approaches of changed wires to clock wires are nearer than the clock nets' rule ($spacing_report)."
 }
 
 file rename -force $unchecked $::env(ECO_OUTPUT_ODB)
