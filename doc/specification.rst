@@ -1141,33 +1141,51 @@ next: their M1 and M2 shapes then stood as obstacles at the pins beside
 them, the router kept 6,766 violations through two iterations and stopped
 on a pin without access point (DRT-1231), and that try was stopped.
 
-The stage therefore keeps a copy of every clock and rule net's wire before
-routing (``flow/scripts/eco_held_wires.tcl``). After routing, a clock or
-rule wire that the router changed is put back from its copy, every net
-that the stage routed or changed and that has a shape within 1 um of the
-changed shapes loses its wire, as does every net with an approach nearer
-than a rule on M3 to M7, and the router runs again; up to three rounds.
-The stage still fails on a changed clock or rule wire or an approach
-nearer than a rule left after the last round.
+The stage then kept a copy of every clock and rule net's wire before
+routing, put back a clock or rule wire that the router had changed, routed
+the nets beside it again, and failed on a changed clock or rule wire left
+after three rounds. In run 17 the rounds did not serve: the router moved
+the same clock via again after each. The cause was in the base. There the
+clock via stood 0.032 um from a via of another net
+(``u_miss/g_walker[5].u_walker/_0562_``) on the same M3 track, nearer than
+the rule, and the base's router had passed it in its final check; a router
+that loads the base with the rule kept on M3 finds the approach and clears
+it by moving the clock wire. The repair stage after detailed routing
+(``flow/scripts/route_repair.tcl``) therefore loads the routed base once
+more with the rules as the ECO stage routes with them and repairs what the
+router then finds, while the clock wires may still change. On run 17's base
+it found that one violation and moved the clock via exactly as the hold
+stage's router had. In the repaired base the moved via stood 0.032 um from
+a via of another walker net on its new M3 track: the router that clears
+such an approach on loading makes a new one when it moves the wire, and
+passes it. The hold stage on that repaired base changed the wire of
+``delaynet_18_clk`` again in its first routing, with no approach nearer
+than a rule, and putting it back did not hold.
 
-In run 17 the rounds did not serve: the router moved the same clock via
-again after each. The cause was in the base. There the clock via stood
-0.032 um from a via of another net (``u_miss/g_walker[5].u_walker/_0562_``)
-on the same M3 track, nearer than the rule, and the base's router had
-passed it in its final check; a router that loads the base with the rule
-kept on M3 finds the approach and clears it by moving the clock wire. The
-repair stage after detailed routing (``flow/scripts/route_repair.tcl``)
-therefore loads the routed base once more with the rules as the ECO stage
-routes with them and repairs what the router then finds, while the clock
-wires may still change. On run 17's base it found that one violation and
-moved the clock via exactly as the hold stage's router had. The hold stage
-on that repaired base changed the wire of ``delaynet_18_clk`` again in its
-first routing, with no approach nearer than a rule, and its first put-back
-round rerouted two nets beside it. In the repaired base the moved via
-stood 0.032 um from a via of another walker net on its new M3 track: the
-router that clears such an approach on loading makes a new one when it
-moves the wire, and passes it. The hold stage does not yet pass on
-run 17's base.
+The router routes a clock net that it rips up under the net's rule, so a
+moved clock wire is not itself a fault; an approach nearer than the rule
+is. The stage (``flow/scripts/eco_rule_wires.tcl``) therefore keeps the
+shapes of every clock and rule net from before routing, and after routing
+measures against the rule wires on M3 to M7: every net that the stage
+routed or whose wire the router changed, every signal net with a shape
+within 1 um of a clock or rule wire's changed shapes, and those clock and
+rule nets. Nets without a rule that lie nearer than a rule lose their
+wires and are routed again, up to three rounds, and the stage fails on any
+approach nearer than the rule that is left. Its report lists the changed
+clock and rule wires (``clock_changed``, with the number of shapes removed
+or added) and every net measured (``measured``), and ``make
+check-clock-spacing`` measures the same nets on the final database. A
+changed clock wire changes the tree's delays by its new shapes; the final
+database's insertion delay and skew are checked after the stage (``make
+check-clock-tree``) and sign-off times the extracted tree.
+
+On run 17's repaired base (commit ce01de6), the hold stage added 68
+buffers, routed the 136 changed nets to no violation in 32 minutes at 12
+threads, and changed the wire of one clock net (``delaynet_18_clk``, 13
+shapes removed or added); it measured 263 nets, 117 of them beside that
+net's changed shapes, and found no approach nearer than a rule, so no round
+ran. The nearest approaches were 0.054 um on M3 (rule 0.036 um, beside
+``delaynet_18_clk``) and 0.055 um on M4 (rule 0.048 um).
 
 15 Power grid
 =============

@@ -140,7 +140,47 @@ base's that the copy held. The router thus moved the via back in its first
 pass of the hold stage, and its later passes left that wire in place of
 the copy put back; how the copy was lost there was not traced.
 
-5 Not run
+5 Changed clock wires measured, not put back
+============================================
+
+With commit ce01de6 the ECO stage no longer puts a changed clock wire back
+or fails on it. It keeps each clock and rule net's shapes from before
+routing and, after routing, measures against the rules on M3 to M7 every
+net that it changed, every signal net within 1 um of a clock wire's
+changed shapes, and the changed clock nets themselves (specification,
+section 14.2). The hold stage ran once more on the repaired base, with
+``make hold`` (40 min 44 s in all). It added the same 68 buffers, and the
+router routed the 136 changed nets to no violation in four iterations
+(34, 10, 0 after the guides' tiles; 31 min 55 s at 12 threads, 31.5 GB at
+its peak)::
+
+    [INFO FLW-0961] 1 clock or rule nets whose wires the router changed, measured with the 117 nets beside their changed shapes: delaynet_18_clk
+
+From the stage's report (``5_5_hold.rpt``) and its measurement
+(``5_5_hold_spacing.rpt``)::
+
+    Nets rerouted                    136
+    Rounds rerouting nearer nets     0
+    Other nets whose wires changed   12
+    Clock and rule nets              1062
+    Clock nets with changed shapes   1
+    Nets beside their changed shapes 117
+    Nets measured against the rules  263
+    Routing violations left          0
+    Approaches nearer than a rule    0
+
+    M3     5327    0           0     0.054    0.036    95.049 64.636    u_miss/g_walker\[6\].u_walker/_2118_ beside delaynet_18_clk
+    M4     2139    0           0     0.055    0.048    90.732 34.884    net8813 beside clknet_0_ring_clk
+    M5     646     0           0     0.072    0.048    89.580 34.902    net8813 beside clknet_0_ring_clk
+
+Both walker nets of the earlier approaches (``_0562_`` of walker 5 and
+``_2118_`` of walker 6) are among the measured nets, and neither lies
+nearer than the rule. The hold figures of the stage's summary, estimated on
+the changed nets, were at FF before and after: request inputs 4.2 -> 15.4,
+table inputs 4.6 -> 15.3, scan inputs 1.2 -> 15.1, resets 7.1 -> 21.8,
+internal 7.7 -> 10.8 ps.
+
+6 Not run
 =========
 
 * Revision B, its sign-off and the hand-off views of both revisions, unless
