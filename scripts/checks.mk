@@ -187,8 +187,9 @@ fourstate-fault:
 # ECO stage
 # ============================================================================
 
-# The ECO stage's clock-wire check (flow/scripts/eco_shapes.tcl) on a
-# deliberately changed clock wire of the base's routed database
+# The ECO stage's search for changed clock wires (flow/scripts/eco_rule_wires.tcl),
+# whose windows the spacing measurement covers, on a deliberately changed
+# clock wire of the base's routed database
 ECO_SHAPES_ODB ?= build/flow/results/asap7/kyneton_rtw/base/6_final.odb
 
 .PHONY: eco-shapes-fault

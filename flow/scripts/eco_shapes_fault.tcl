@@ -1,28 +1,31 @@
 # ----------------------------------------------------------------------------
 # eco_shapes_fault.tcl
-# Deliberate fault for the ECO stage's clock-wire check
+# Deliberate fault for the ECO stage's search for changed clock wires
 # ----------------------------------------------------------------------------
 
 # Usage: FAULT_ODB=routed.odb openroad -no_init -exit flow/scripts/eco_shapes_fault.tcl
-# Reads a routed database, takes the shapes of every clock net, writes one
-# clock net's wire again from its paths, points and vias alone with its
-# first point moved by 36 nm, and expects the comparison to name that net and
-# no other. Prints ECO SHAPES FAULT CAUGHT or fails.
+# Reads a routed database and keeps the shapes of every clock net and net
+# with a rule as the ECO stage does (eco_rule_wires.tcl), writes one clock
+# net's wire again from its paths, points and vias alone with its first
+# point moved by 36 nm, and expects the stage's search to name that net and
+# no other, with windows around its changed shapes. Prints ECO SHAPES FAULT
+# CAUGHT or fails.
 
-source [file join [file dirname [info script]] eco_shapes.tcl]
 read_db $::env(FAULT_ODB)
+source [file join [file dirname [info script]] eco_spacing.tcl]
+source [file join [file dirname [info script]] eco_rule_wires.tcl]
 set block [ord::get_db_block]
 
 set nets {}
 foreach net [$block getNets] {
-  if { [$net getSigType] eq "CLOCK" && [$net getWire] != "NULL" } {
+  if { ([$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] != "NULL") && [$net getWire] != "NULL" } {
     lappend nets $net
   }
 }
-set before [wire_shapes $nets]
-set before_again [wire_shapes $nets]
-if { $before ne $before_again } {
-  error "the shapes of an unchanged database differ between two reads"
+rule_wires::keep $nets
+lassign [rule_wires::changes] unchanged windows
+if { [dict size $unchanged] > 0 || [llength $windows] > 0 } {
+  error "an unchanged database gave [dict size $unchanged] changed nets"
 }
 
 # Deliberate fault: the wire of the first clock net is written again from
@@ -61,15 +64,13 @@ foreach op $ops {
 }
 $encoder end
 
-set after [wire_shapes $nets]
-set changed {}
-dict for {name shapes} $before {
-  if { $shapes ne [dict get $after $name] } {
-    lappend changed $name
-  }
-}
-puts "changed: $changed"
+lassign [rule_wires::changes] changes windows
+set changed [dict keys $changes]
+puts "changed: $changed, [llength $windows] windows"
 if { $changed ne [list [$victim getName]] } {
   error "the check named [llength $changed] nets, [$victim getName] alone expected"
+}
+if { [llength $windows] == 0 } {
+  error "no window around the changed shapes of [$victim getName]"
 }
 puts "ECO SHAPES FAULT CAUGHT"
