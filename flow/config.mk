@@ -144,6 +144,11 @@ export PRE_FILLCELL_TCL             = $(HOOK_DIR)/route_repair.tcl
 export HOLD_PORT_MARGIN     = 15
 export HOLD_INTERNAL_MARGIN = 10
 
+# Slew is repaired first on the same extraction, with the margin of the
+# global route's repair, in percent of the Liberty limit (specification,
+# section 14.1)
+export HOLD_SLEW_MARGIN     = 20
+
 # ============================================================================
 # Final
 # ============================================================================

@@ -48,6 +48,42 @@ hold_stage_report "before hold repair, extracted"
 # The flow's own list, which the stages of ORFS set for themselves
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Worst input-pin slew over every corner, and the pin
+proc worst_input_slew { } {
+  set worst 0
+  set where ""
+  foreach pin [get_pins -hierarchical *] {
+    if { [get_property $pin direction] ne "input" } {
+      continue
+    }
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if { $slew ne "" && $slew > $worst } {
+        set worst $slew
+        set where [get_full_name $pin]
+      }
+    }
+  }
+  return [list $worst $where]
+}
+
+# Slew on the extraction, before hold. The routed wires of a net with many
+# pins can come out much slower than the global route's estimate: on
+# run 17's base the scan enable of bank 0's entries (a BUFx10 driving 65 pins
+# over 82 um of wire) read 348 ps at FF against the Liberty limit of 320 ps,
+# where the global route's repair, with a margin of 20%, had estimated it
+# under 256 ps. The same margin is applied here to the extraction.
+set slew_before [worst_input_slew]
+set slew_count  [llength [$block getInsts]]
+repair_design -slew_margin $::env(HOLD_SLEW_MARGIN) -cap_margin 0 -verbose
+set slew_count  [expr {[llength [$block getInsts]] - $slew_count}]
+set slew_after  [worst_input_slew]
+set channel [open $::env(HOLD_SUMMARY) a]
+puts $channel "== slew repair on the extraction, margin $::env(HOLD_SLEW_MARGIN)%: $slew_count buffers added"
+puts $channel [format "worst input slew before %.1f ps at %s" {*}$slew_before]
+puts $channel [format "worst input slew after  %.1f ps at %s, the changed nets estimated" {*}$slew_after]
+close $channel
+
 repair_timing -hold -hold_margin $internal_margin -setup_margin 0 -verbose
 
 hold_stage_report "after hold repair, extracted with the changed nets estimated"
