@@ -1085,6 +1085,18 @@ stage then routes the changed nets with the ECO stage's script
 database to the required margins, and fails on the database before the
 stage (``make check-hold-fault``).
 
+The stage first repairs slew on the same extraction (``repair_design`` with
+a slew margin of 20%, ``HOLD_SLEW_MARGIN``, the margin of the global route's
+repair), since the routed wires of a net with many pins can be much slower
+than the global route's estimate. On run 17's base, with no such repair,
+24 scan-enable pins of bank 0's entries read up to 0.348 ns at FF in
+sign-off against the Liberty limit of 0.32 ns; their net (a BUFx10 driving
+65 pins over 82 um of wire) had been repaired at global route to an
+estimate under 256 ps, and the same pin read 0.308 ns on run 16's base. On
+that extraction the repair added 18 buffers on 12 nets and left no input
+pin above 288 ps, with the changed nets estimated. Its counts and the worst
+input slew before and after are in the stage's summary.
+
 14.2 Clock-wire rules
 ---------------------
 

@@ -180,7 +180,50 @@ the changed nets, were at FF before and after: request inputs 4.2 -> 15.4,
 table inputs 4.6 -> 15.3, scan inputs 1.2 -> 15.1, resets 7.1 -> 21.8,
 internal 7.7 -> 10.8 ps.
 
-6 Not run
+6 Final stage, own checks and sign-off of the base
+==================================================
+
+The same build folder then ran ``make final``, ``make check-hold``, ``make
+check-clock-spacing``, ``make handoff``, ``make check-handoff-sdc`` and
+its fault, and ``signoff run signoff/kyneton_rtw.toml -j 8`` (without
+``--record``), beside run 18's detailed routing. The own checks passed:
+hold at FF +15.7 ps on the request inputs, +15.5 on the table inputs,
++15.3 on the scan inputs and +10.8 ps inside (mode ``func``), the 263
+measured nets with no approach nearer than a rule, and the stand-alone
+SDCs equal to the project's on all 328 ports in six views, failing with one
+budget changed. Sign-off failed on one check, ``electrical``, on slew
+alone::
+
+    FAIL  electrical   7 of 13 items passed, 729 s
+            fail slew/func/SS: 23 pins over; worst u_lookup/g_bank[0].u_bank/g_entry[13].entry_base[6]$_DFF_P_/SE 0.3397 ns (at most 0.32)
+            fail slew/func/FF: 24 pins over; worst u_lookup/g_bank[0].u_bank/g_entry[13].entry_base[6]$_DFF_P_/SE 0.3476 ns (at most 0.32)
+
+All 24 pins are scan enables in bank 0's entries on one net (``net8684``,
+a BUFx10 placed by the placement's repair, 65 pins, 82 um of wire). Its
+wire and load in run 16's base were nearly the same (82 um; 13.98 against
+14.05 fF in sign-off's extraction) and its driver's output slew lower in
+run 17 (102 against 108 ps), but the far pins read 0.340 against 0.308 ns:
+the routes differ, and the global route's repair had estimated the net
+under 256 ps (margin 20%). The rest of the checks that ran passed (lock,
+design, size, placement, structure, grid, crossings, lvs, equiv, bench,
+parasitics, slack, corners, coverage); the report was not read further.
+
+``repair_design`` on the hold stage's own extraction of this base
+(OpenROAD's, which read 347.6 ps on the same pin), with the changed nets
+estimated, gave:
+
+=============  ==========================  ======================================
+Slew margin    Buffers added (nets)        Input pins over 256 / 288 / 320 ps after
+=============  ==========================  ======================================
+none (before)  -                           141 / 34 / 24
+10%            2 (2)                       73 / 0 / 0
+20%            18 (12)                     31 / 0 / 0
+=============  ==========================  ======================================
+
+The hold stage now repairs slew with the 20% margin before hold (commit
+a2d187f, specification, section 14.1).
+
+7 Not run
 =========
 
 * Revision B, its sign-off and the hand-off views of both revisions, unless
