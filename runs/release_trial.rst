@@ -204,9 +204,12 @@ wire and load in run 16's base were nearly the same (82 um; 13.98 against
 14.05 fF in sign-off's extraction) and its driver's output slew lower in
 run 17 (102 against 108 ps), but the far pins read 0.340 against 0.308 ns:
 the routes differ, and the global route's repair had estimated the net
-under 256 ps (margin 20%). The rest of the checks that ran passed (lock,
-design, size, placement, structure, grid, crossings, lvs, equiv, bench,
-parasitics, slack, corners, coverage); the report was not read further.
+under 256 ps (margin 20%). Every other check passed::
+
+    SIGNOFF FAIL kyneton_rtw (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +15.8 ps and hold +10.8 ps (``setup_slack_ns=0.015779``,
+``hold_slack_ns=0.010806``), 479,130 um of wire and 9,387.2 um2 of cells.
 
 ``repair_design`` on the hold stage's own extraction of this base
 (OpenROAD's, which read 347.6 ps on the same pin), with the changed nets
