@@ -241,12 +241,15 @@ check-floorplan-fault: $(FLOW_STAMPS)/global_place.done
 # Picture
 # ============================================================================
 
-# The committed picture (runs/layout.png) is this one, cut to 16 colours by
-# pngquant to keep it small
+# The committed pictures (runs/layout.png, and runs/layout_revb.png from
+# make flow-picture FLOW_VARIANT=revb) are this one, cut to 16 colours by
+# pngquant to keep them small
+PICTURE_OUT = runs/$(if $(filter base,$(FLOW_VARIANT)),layout,layout_$(FLOW_VARIANT)).png
+
 flow-picture: $(FLOW_STAMPS)/final.done
-	PICTURE_ODB=$(FINAL_ODB) PICTURE_PNG=$(FLOW_WORK)/layout.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_ODB=$(FINAL_ODB) PICTURE_PNG=$(FLOW_WORK)/layout_$(FLOW_VARIANT).png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/scripts/picture.tcl
-	pngquant 16 --speed 1 --force --output runs/layout.png $(FLOW_WORK)/layout.png
+	pngquant 16 --speed 1 --force --output $(PICTURE_OUT) $(FLOW_WORK)/layout_$(FLOW_VARIANT).png
 
 include flow/hold.mk
 include flow/spacing.mk
