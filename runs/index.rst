@@ -29,6 +29,7 @@ Run   Record                      Stage         Commit     WNS      TNS       Ho
 15    `revb_eco`_                 ECO, GDS      61e5ba5    +15.7    0         +0.7      n/a    0        9,382
 16    `hold_stage`_               GDS           7067705    +13.8    0         +5.7      0      0        9,387
 17    `release_trial`_            hold stage    1c30c92    n/a      n/a       n/a       0      0        not recorded
+18    `release_1_1`_              GDS           0073032    +18.3    0         +10.4     0      0        9,391
 ====  ==========================  ============  =========  =======  ========  ========  =====  =======  ==========================
 
 Slack at placement is with ideal clocks and placement parasitics, and the hold
@@ -72,6 +73,9 @@ Run 17 built commit 1c30c92 from a fresh clone through detailed routing,
 whose DRC figure is the router's count; its base hold stage failed on a
 clock wire that its router changed, and the stage was changed and tried
 again on the same routed base (its record).
+Run 18 built commit ce01de6 from a fresh clone through detailed routing
+and commit 0073032 from the repair stage on (no earlier stage's input
+differs between them); its figures are the base's, from sign-off.
 
 .. _first_synthesis: first_synthesis.rst
 .. _trial_placement: trial_placement.rst
@@ -90,3 +94,4 @@ again on the same routed base (its record).
 .. _revb_eco: revb_eco.rst
 .. _hold_stage: hold_stage.rst
 .. _release_trial: release_trial.rst
+.. _release_1_1: release_1_1.rst
