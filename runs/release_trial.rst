@@ -92,7 +92,7 @@ stage runs the router once more on the routed base with the hold stage's
 rules, while the clock wires may still change.
 
 3 Repair stage under the hold stage's rules
-==========================================
+===========================================
 
 With commit 70c4353 the repair stage loaded the routed base once more with
 the rules' M1 and M2 spacing lowered (238 rule layers) and ran the router:
