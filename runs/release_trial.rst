@@ -120,7 +120,7 @@ that moves the clock via leaves the next pass something to clear. The
 second round was stopped.
 
 4 The put-back wire held as a fixed special wire
-===============================================
+================================================
 
 A last trial, not kept in the flow: in each put-back round, the clock net
 put back stood as a fixed special wire (its vias and metal, widened to the
