@@ -101,4 +101,15 @@ views.
 ============
 
 Revision B's trial passed its criteria (74 of 66,316 placed cells disturbed,
-0.112%), and its ECO stage was routing when this section was written.
+0.112%). Its ECO stage moved 74 cells and resized one (0.11%), rerouted
+194 nets to no violation, moved no clock wire and left no approach nearer
+than a rule among 202 measured nets. Its hold stage added 2 slew buffers
+on one net and found no hold violation. Step times from
+``build/signoff_times.txt``: revb 6,217 s, handoff-revb 605 s, sign-off
+978 s, scan flush 139 s, own checks 966 s. ``make signoff`` ended with
+exit status 0::
+
+    SIGNOFF PASS kyneton_rtw-revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The scan flush passed through 16 chains and the own checks passed.
+``--release`` was not run in this session.

@@ -1,34 +1,34 @@
 name,figure,value
 kyneton_rtw,bench_hit_latency_cycles,7
 kyneton_rtw,bench_hit_lookups_per_kcycle,1000
-kyneton_rtw,cell_area_um2,9386.84
+kyneton_rtw,cell_area_um2,9391.11
 kyneton_rtw,core_area_um2,23377
 kyneton_rtw,die_area_um2,24056.2
 kyneton_rtw,die_aspect,1.50021
 kyneton_rtw,excepted_endpoints,2284
 kyneton_rtw,exceptions,14
-kyneton_rtw,hold_slack_ns,0.005743
+kyneton_rtw,hold_slack_ns,0.010407
 kyneton_rtw,max_delays_ns,1
 kyneton_rtw,period_ns,1.111
-kyneton_rtw,power_mw,65.181
-kyneton_rtw,setup_slack_ns,0.013758
+kyneton_rtw,power_mw,65.1824
+kyneton_rtw,setup_slack_ns,0.01825
 kyneton_rtw,synth_cells,63191
 kyneton_rtw,timed_endpoints,42426
-kyneton_rtw,wire_length_um,479158
+kyneton_rtw,wire_length_um,479114
 kyneton_rtw-revb,bench_hit_latency_cycles,7
 kyneton_rtw-revb,bench_hit_lookups_per_kcycle,1000
-kyneton_rtw-revb,cell_area_um2,9386.92
+kyneton_rtw-revb,cell_area_um2,9391.42
 kyneton_rtw-revb,core_area_um2,23377
 kyneton_rtw-revb,die_area_um2,24056.2
 kyneton_rtw-revb,die_aspect,1.50021
-kyneton_rtw-revb,disturbed_pct,0.113132
+kyneton_rtw-revb,disturbed_pct,0.116107
 kyneton_rtw-revb,excepted_endpoints,2284
 kyneton_rtw-revb,exceptions,14
-kyneton_rtw-revb,hold_slack_ns,0.005586
+kyneton_rtw-revb,hold_slack_ns,0.010268
 kyneton_rtw-revb,max_delays_ns,1
 kyneton_rtw-revb,period_ns,1.111
-kyneton_rtw-revb,power_mw,65.1904
-kyneton_rtw-revb,setup_slack_ns,0.013201
+kyneton_rtw-revb,power_mw,65.1916
+kyneton_rtw-revb,setup_slack_ns,0.018059
 kyneton_rtw-revb,synth_cells,63191
 kyneton_rtw-revb,timed_endpoints,42426
-kyneton_rtw-revb,wire_length_um,485100
+kyneton_rtw-revb,wire_length_um,485064
