@@ -25,11 +25,11 @@ Each group of pins is placed by the flow's pin placer within the span that
 the floorplan allows it, and the placer orders the pins within the span to
 shorten their wires. Buses are therefore not in bit order, and the order of
 each revision is the one in its pin-order table (section 7.2). The spans
-allowed and the spans taken in run 13 (the base's pin-order table) are
+allowed and the spans taken in run 18 (the base's pin-order table) are
 listed below, in um from the south-west corner of the die.
 
 ================  ===================  ==========================  ======================
-Pins              Edge                 Allowed span                Run 13
+Pins              Edge                 Allowed span                Run 18
 ================  ===================  ==========================  ======================
 ``req_*``         west                 1.1 to 77.6                 57.8 to 77.5
 ``resp_*``        east                 1.1 to 84.1                 77.5 to 84.0
@@ -68,9 +68,11 @@ Ports                               Base       Revision B
 
 Every path from an input port and to an output port keeps at least +10 ps
 of hold slack at both corners and in both modes, for the top level's clock
-balance (specification, section 14.1). Run 16 kept +15.1 ps at FF in the
-base and +15.4 ps in revision B. Paths inside the block keep at least
-+6 ps, for the top level's flat timing of the block (same section).
+balance (specification, section 14.1). Run 18, the build of release 1.1,
+kept +15.4 ps at FF in the base and +15.7 ps in revision B on these paths
+(the project's hold check on the final databases). Paths inside the block
+keep at least +6 ps, for the top level's flat timing of the block (same
+section); run 18 kept +10.4 ps in the base and +10.3 ps in revision B.
 
 The revision B request sets the new budgets for the request inputs and the
 response outputs alone, so ``req_ready`` and ``resp_ready`` keep the base's
@@ -108,17 +110,18 @@ latency of each clock to its port registers. In mode ``shift`` both clocks run
 at 100 MHz.
 
 The top level balances the port blocks to the insertion delay below, measured
-by the project's own check on run 13's routed database with its extracted
+by the project's own check on run 18's routed base with its extracted
 parasitics, from the clock port to every register and SRAM clock pin. Both
-revisions have the same tree; on revision B's routed database (run 15) the
-same check reads 320.3 ps and 62.5 ps of skew at SS, and 201.1 ps and
-46.1 ps at FF, since its extraction sees the rerouted table-port nets.
+revisions have the same tree; on revision B's routed database (run 18) the
+same check reads 321.0 ps of latest insertion and 63.1 ps of skew at SS,
+and 201.8 ps and 46.8 ps at FF, since its extraction sees the rerouted
+table-port nets.
 
 ======  ========  ========  ========  =======
 Corner  Earliest  Mean      Latest    Skew
 ======  ========  ========  ========  =======
-SS      257.8 ps  285.8 ps  319.7 ps  61.9 ps
-FF      155.0 ps  171.6 ps  200.8 ps  45.8 ps
+SS      257.9 ps  286.2 ps  320.7 ps  62.8 ps
+FF      155.0 ps  171.9 ps  201.7 ps  46.6 ps
 ======  ========  ========  ========  =======
 
 4 Resets and asynchronous inputs
@@ -151,13 +154,14 @@ pitch for each of VDD and VSS. Signals use M1 to M7 only. The IR-drop limit of
 from bumps on a 50 um pitch, and that each bump feeds the block as its 16 um
 pad footprint over the M9 straps it covers. With a single feed point for each
 bump the limit is not met (sign-off of run 8 read 2.16% on VDD). Sign-off
-of run 13 read 1.44% on VDD and 1.20% on VSS at the slow corner (0.63 V),
+of run 18 read 1.44% on VDD and 1.20% on VSS at the slow corner (0.63 V),
 with the workload's power (65.2 mW) and each SRAM counted at 3 mW
 (Kyneton-RTW specification, section 15.2). The drop is counted from the
 pads down, so the block takes 1.44% of the chip's 2% on VDD and 1.20% on
 VSS, and leaves the top level 0.56% and 0.80% for any drop that it adds
 above the block's M9 straps. Revision B moves no supply strap and changes
-the power by one resized buffer and 51 moved cells.
+the power by one resized buffer, 74 moved cells and two slew buffers;
+sign-off of its run 18 database read the same drop as the base.
 
 6 Scan
 ======
@@ -274,3 +278,7 @@ Column           Content
 On run 9's database the table lists 328 signal pins: 124 on the north edge,
 69 on the east, 72 on the south and 63 on the west. Every row agreed in
 position and layer with the pin in the LEF abstract of the same run.
+On run 18's databases the base's table lists the same 328 pins on the same
+edges, and revision B's lists 193 on the east edge (the 124 table-port pins
+from 90.060 to 125.484 um), 72 on the south and 63 on the west; run 18's
+tables were not compared with its LEF abstracts.

@@ -112,4 +112,29 @@ exit status 0::
     SIGNOFF PASS kyneton_rtw-revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The scan flush passed through 16 chains and the own checks passed.
-``--release`` was not run in this session.
+Sign-off figures of revision B: setup +18.1 ps at SS, hold +10.3 ps,
+485,064 um of wire, 9,391.4 um2 of cells, 0.116% of instances disturbed
+(sign-off's count), static drop 1.44% on VDD and 1.20% on VSS, clock-pin
+slew 40.9 ps, worst signal slew 0.256 ns. Own checks: hold at FF +15.7 ps
+at the ports and +10.3 ps inside, clock tree 321.0 ps of insertion and
+63.1 ps of skew at SS (201.8 and 46.8 ps at FF), and 206 nets measured
+against the clock rules with none nearer (nearest 0.050 um on M4 against
+0.048 um).
+
+5 Release runs and pictures
+===========================
+
+At commit 218d0ad, whose ``runs/signoff.csv`` is the one that run 18's
+``--record`` wrote, ``signoff run ... --release`` ran on run 18's
+databases, the two configurations side by side (base ``-j 8``, revision B
+``-j 6``); run 18's own sign-off folders were copied aside first, since a
+run empties its folder. Both ended with exit status 0::
+
+    SIGNOFF PASS kyneton_rtw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kyneton_rtw-revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both repeated run 18's figures (setup +18.3 and +18.1 ps, hold +10.4 and
++10.3 ps). The pictures ``runs/layout.png`` and ``runs/layout_revb.png``
+were drawn from run 18's final databases by ``flow/scripts/picture.tcl``
+and pngquant, the commands of ``make flow-picture``, run by hand so that
+make would not judge the stages again.
