@@ -72,6 +72,9 @@ export MACRO_PLACEMENT_TCL = $(HOOK_DIR)/macros.tcl
 export POST_FLOORPLAN_TCL  = $(HOOK_DIR)/scan_swap.tcl
 export PDN_TCL             = $(HOOK_DIR)/pdn.tcl
 
+# Spare cells go in once the grid stands, ahead of global placement
+export POST_PDN_TCL        = $(HOOK_DIR)/spares.tcl
+
 # ============================================================================
 # Placement
 # ============================================================================

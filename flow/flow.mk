@@ -46,7 +46,8 @@ ORFS = env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) --no-print-directory \
 SYNTH_INPUTS        = $(sort $(wildcard rtl/*.sv)) flow/config.mk constraints/func.sdc \
                       flow/scripts/openroad_fixed.sh
 FLOORPLAN_INPUTS    = $(FLOW_STAMPS)/synth.sum flow/scripts/floorplan.tcl flow/scripts/pins.tcl \
-                      flow/scripts/macros.tcl flow/scripts/scan_swap.tcl flow/scripts/pdn.tcl
+                      flow/scripts/macros.tcl flow/scripts/scan_swap.tcl flow/scripts/pdn.tcl \
+                      flow/scripts/spares.tcl
 GLOBAL_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sum flow/scripts/scan_stitch.tcl flow/scripts/scan_procs.tcl
 PLACE_INPUTS        = $(FLOW_STAMPS)/global_place.sum flow/scripts/place_repair.tcl
 CTS_INPUTS          = $(FLOW_STAMPS)/place.sum flow/config.mk:Clock_tree constraints/func.sdc \
@@ -58,7 +59,7 @@ ROUTE_INPUTS        = $(FLOW_STAMPS)/global_route.sum flow/config.mk:Routing flo
 REPAIR_INPUTS       = $(FLOW_STAMPS)/route.sum flow/scripts/route_repair.tcl
 HOLD_INPUTS         = $(FLOW_STAMPS)/repair.sum flow/config.mk:Hold_repair constraints/func.sdc \
                       flow/scripts/hold_extract.tcl flow/scripts/hold_repair.tcl flow/scripts/hold_groups.tcl \
-                      flow/scripts/eco_route.tcl flow/scripts/eco_shapes.tcl flow/scripts/eco_spacing.tcl \
+                      flow/scripts/eco_route.tcl flow/scripts/eco_spacing.tcl \
                       flow/scripts/eco_rule_wires.tcl flow/hold.mk
 FINAL_INPUTS        = $(FLOW_STAMPS)/hold.sum flow/config.mk:Final
 

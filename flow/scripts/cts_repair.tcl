@@ -329,6 +329,36 @@ detailed_placement
 check_placement -verbose
 
 # ============================================================================
+# Clock rule
+# ============================================================================
+
+# The tree builder's own rules (CTS_NDR_*) double the spacing on every layer.
+# The router cannot keep that on M1 and M2 at the clock nets' own pins, and
+# a router that loads those wires again flags them. The project's rule
+# doubles the spacing on M3 to M7 and keeps the layers' own on M1 and M2. It
+# takes the place of the builder's rules on the same nets, so that detailed
+# routing and every later ECO route under one rule.
+set tech       [ord::get_db_tech]
+set clock_rule [odb::dbTechNonDefaultRule_create $block krtw_clock]
+foreach layer [$tech getLayers] {
+  set name [$layer getName]
+  if {[$layer getType] ne "ROUTING" || $name ni {M1 M2 M3 M4 M5 M6 M7}} continue
+  set layer_rule [odb::dbTechLayerRule_create $clock_rule $layer]
+  set factor     [expr {$name in {M1 M2} ? 1 : 2}]
+  $layer_rule setWidth   [$layer getWidth]
+  $layer_rule setSpacing [expr {$factor * [$layer getSpacing]}]
+}
+
+set ruled_nets 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || $rule eq $clock_rule} continue
+  $net setNonDefaultRule $clock_rule
+  incr ruled_nets
+}
+utl::info FLW 919 "Clock rule [$clock_rule getName] on $ruled_nets nets."
+
+# ============================================================================
 # Reports
 # ============================================================================
 

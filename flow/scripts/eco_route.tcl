@@ -5,7 +5,6 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-source [file join [file dirname [info script]] eco_shapes.tcl]
 
 set threads [expr {[env_var_exists_and_non_empty ECO_THREADS] ? $::env(ECO_THREADS) : 6}]
 set_thread_count $threads
@@ -15,6 +14,11 @@ source [file join [file dirname [info script]] eco_spacing.tcl]
 source [file join [file dirname [info script]] eco_rule_wires.tcl]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
+
+# A metal-only change (ECO_METAL_ONLY = 1) connects cells that the layout
+# already holds. It keeps the fill, places nothing and adds no diode, and
+# fails on any cell that differs afterwards.
+set metal_only [expr {[env_var_exists_and_non_empty ECO_METAL_ONLY] && $::env(ECO_METAL_ONLY)}]
 
 # ============================================================================
 # Procedures
@@ -187,7 +191,9 @@ report_timing_state "before the edits"
 # ============================================================================
 
 set filler_count [llength [$block getInsts]]
-remove_fillers
+if { !$metal_only } {
+  remove_fillers
+}
 set filler_count [expr {$filler_count - [llength [$block getInsts]]}]
 
 set instances_before [instance_state]
@@ -217,28 +223,30 @@ source $::env(ECO_EDIT_TCL)
 # Legalization
 # ============================================================================
 
-# Unchanged cells are locked, so that only new, resized and moved cells are
-# placed. The lock is taken off again afterwards.
-set locked {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $instances_before [$inst getName]] } {
-    continue
+if { !$metal_only } {
+  # Unchanged cells are locked, so that only new, resized and moved cells are
+  # placed. The lock is taken off again afterwards.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $instances_before [$inst getName]] } {
+      continue
+    }
+    if { [dict get $instances_before [$inst getName]] eq [list [[$inst getMaster] getName] \
+           [$inst getLocation] [$inst getOrient] PLACED] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-  if { [dict get $instances_before [$inst getName]] eq [list [[$inst getMaster] getName] \
-         [$inst getLocation] [$inst getOrient] PLACED] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  check_placement
+
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-check_placement
-
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
 }
 
 report_timing_state "after the edits, estimated on changed nets"
@@ -282,36 +290,17 @@ utl::info FLW 956 "[llength $reroute] nets to route, $marked_alone of them marke
 # Detailed routing
 # ============================================================================
 
-# The clock tree's nets keep the non-default rules that the tree builder
-# gave them (CTS_NDR_*, twice the layers' spacing). The base's router could
-# not keep that spacing on M1 and M2 at the clock nets' own pins, beside
-# rails and cell obstructions (1,945 such shapes in run 16's base), and its
-# final check passed them. Loaded again, they made the router flag those
-# wires (817 of 854 violations after two iterations in run 15, none
-# cleared) and stop with DRT-1231. The rules' M1 and M2 spacing is
-# therefore lowered to the layers' own while the router runs and put back
-# afterwards, so that the rules hold from M3 up. The router rips up clock
-# wires too in the windows that it repairs and routes them again under
-# their rules. After routing, every net that the stage routed or changed,
-# every signal net within a micron of a clock or rule wire's changed
-# shapes, and each such clock or rule net are measured against the rule
-# wires on M3 to M7 (eco_rule_wires.tcl); nets nearer than a rule are routed
-# again, and the stage fails on any approach nearer than the rule that is
-# left after the last round. The changed clock and rule wires are listed in
-# the report.
-set relaxed {}
-foreach rule [$block getNonDefaultRules] {
-  foreach name {M1 M2} {
-    set layer      [[ord::get_db_tech] findLayer $name]
-    set layer_rule [$rule getLayerRule $layer]
-    if { $layer_rule != "NULL" && [$layer_rule getSpacing] > [$layer getSpacing] } {
-      lappend relaxed [list $layer_rule [$layer_rule getSpacing]]
-      $layer_rule setSpacing [$layer getSpacing]
-    }
-  }
-}
-utl::info FLW 960 "M1 and M2 spacing of [llength [$block getNonDefaultRules]] non-default rules lowered to the layers' own for detailed routing ([llength $relaxed] layer rules)."
-
+# The clock nets carry the project's clock rule (cts_repair.tcl), which
+# doubles the spacing on M3 to M7 and keeps the layers' own on M1 and M2, so
+# the stage routes under the same rule as the base's router. The router rips
+# up clock wires too in the windows that it repairs and routes them again
+# under the rule. After routing, every net that the stage routed or changed,
+# every signal net within a micron of a clock or rule wire's changed shapes,
+# and each such clock or rule net are measured against the rule wires on M3
+# to M7 (eco_rule_wires.tcl); nets nearer than the rule are routed again,
+# and the stage fails on any approach nearer than the rule that is left
+# after the last round. The changed clock and rule wires are listed in the
+# report.
 set route_args [list -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -350,9 +339,12 @@ proc route_with_access_retries { stem } {
 rule_wires::keep $held_nets
 route_with_access_retries eco_route_drt
 
-# Rerouted nets can break the antenna rules again
+# Rerouted nets can break the antenna rules again. A metal-only change may
+# not add diodes, so there the count is only reported.
+set antenna_left 0
 for { set round 1 } { $round <= 3 } { incr round } {
-  if { [check_antennas] == 0 } {
+  set antenna_left [check_antennas]
+  if { $antenna_left == 0 || $metal_only } {
     break
   }
   repair_antennas
@@ -438,11 +430,6 @@ while { 1 } {
   route_with_access_retries eco_route_spacing_$spacing_rounds
 }
 
-foreach entry $relaxed {
-  lassign $entry layer_rule spacing
-  $layer_rule setSpacing $spacing
-}
-
 # ============================================================================
 # Changed cells
 # ============================================================================
@@ -477,7 +464,9 @@ dict for {name state} $instances_before {
 # Fill and output
 # ============================================================================
 
-filler_placement $::env(FILL_CELLS)
+if { !$metal_only } {
+  filler_placement $::env(FILL_CELLS)
+}
 global_connect
 check_placement
 
@@ -556,6 +545,7 @@ puts $report [format "%-32s %d" "Nets measured against the rules" [llength $meas
 puts $report [format "%-32s %d" "Routing violations left"         $violations]
 puts $report [format "%-32s %d" "Approaches nearer than a rule"   $spacing_below]
 puts $report [format "%-32s %d" "Open signal nets"                [llength [unrouted_nets]]]
+puts $report [format "%-32s %d" "Nets with antenna violations"    $antenna_left]
 puts $report ""
 foreach {title names} [list added $added resized $resized moved $moved removed $removed] {
   foreach name $names {
@@ -579,6 +569,14 @@ if { [dict size $clock_changed] > 0 } {
 
 if { $violations > 0 } {
   utl::error FLW 959 "$violations routing violations are left ($::env(REPORTS_DIR)/eco_route_drc.rpt)."
+}
+
+if { $metal_only && [llength $disturbed] > 0 } {
+  utl::error FLW 965 "A metal-only change disturbed [llength $disturbed] instances: [lrange $disturbed 0 9]."
+}
+
+if { $metal_only && $antenna_left > 0 } {
+  utl::error FLW 966 "$antenna_left nets break the antenna rules after a metal-only change."
 }
 
 if { $spacing_below > 0 } {
