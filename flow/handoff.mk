@@ -18,9 +18,10 @@ HANDOFF_FINAL  := $(if $(REVB_HANDOFF),$(FINAL_ODB) $(FINAL_GDS),$(FLOW_STAMPS)/
 HANDOFF_INPUTS  = $(HANDOFF_STAGE) flow/config.mk:Hand-off constraints/func.sdc constraints/shift.sdc \
                   $(if $(REVB_HANDOFF),eco/func.sdc eco/shift.sdc) \
                   flow/scripts/handoff_corner.tcl flow/scripts/handoff_sdc.tcl \
-                  flow/scripts/handoff_views.tcl flow/scripts/handoff_pins.tcl
+                  flow/scripts/handoff_views.tcl flow/scripts/handoff_pins.tcl \
+                  scripts/check_pin_order_lef.tcl
 
-.PHONY: handoff handoff-revb check-handoff-sdc check-handoff-sdc-fault
+.PHONY: handoff handoff-revb check-handoff-sdc check-handoff-sdc-fault check-pin-order-lef-fault
 
 $(FLOW_STAMPS)/handoff.sum: $(HANDOFF_STAGE) FORCE
 	$(call checksum,$(HANDOFF_INPUTS))
@@ -31,8 +32,10 @@ $(FLOW_STAMPS)/handoff.sum: $(HANDOFF_STAGE) FORCE
 # for each mode then writes the stand-alone SDC with the reference pins that
 # at_mean_arrival chooses at that corner (handoff_sdc.tcl), and the last writes the
 # timing model from the functional one. make run hides the tool's exit
-# status, so the folder is emptied first and every view is tested for.
-HANDOFF_RUN = HANDOFF_DIR=$(CURDIR)/$(HANDOFF) $(ORFS) run
+# status, so the folder is emptied first and every view is tested for. The
+# pin table must then describe the same pins as the abstract.
+HANDOFF_RUN     = HANDOFF_DIR=$(CURDIR)/$(HANDOFF) $(ORFS) run
+PIN_ORDER_CHECK = tclsh scripts/check_pin_order_lef.tcl -lef $(HANDOFF)/kyneton_rtw.lef
 
 $(FLOW_STAMPS)/handoff.done: $(FLOW_STAMPS)/handoff.sum $(HANDOFF_FINAL)
 	@test -s $(FINAL_ODB) -a -s $(FINAL_GDS) || \
@@ -62,6 +65,7 @@ $(FLOW_STAMPS)/handoff.done: $(FLOW_STAMPS)/handoff.sum $(HANDOFF_FINAL)
 	@$(HANDOFF_RUN) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_pins.tcl RUN_LOG_NAME_STEM=handoff_pins > /dev/null
 	test -s $(HANDOFF)/kyneton_rtw_pins.csv
+	$(PIN_ORDER_CHECK) -pins $(HANDOFF)/kyneton_rtw_pins.csv
 	cp $(FINAL_GDS) $(HANDOFF)/kyneton_rtw.gds
 	test -s $(HANDOFF)/kyneton_rtw.gds
 	@touch $@
@@ -119,3 +123,25 @@ check-handoff-sdc-fault:
 	table=$$(grep -cE '$(TABLE_OUTPUT_FAILS)' $(HANDOFF_SDC_FAULT)/check.log); \
 	echo "$$table of $$outputs table outputs fail, $$ports ports in all"; \
 	test $$outputs -gt 0 -a $$table -eq $$outputs -a $$ports -eq $$outputs
+
+# ============================================================================
+# Pin order against the abstract
+# ============================================================================
+
+# Deliberate fault: a copy of the pin table with the first two pins of its
+# first edge swapped in order. The check must fail on those two pins alone.
+PIN_ORDER_FAULT := build/checks/$(FLOW_VARIANT)/pin_order_lef_fault
+
+check-pin-order-lef-fault:
+	@rm -rf $(PIN_ORDER_FAULT) && mkdir -p $(PIN_ORDER_FAULT)
+	awk -F, 'NR == 2 { held = $$0; edge = $$3; next } NR == 3 { if ($$3 != edge) exit 1; print; print held; next } { print }' \
+	  $(HANDOFF)/kyneton_rtw_pins.csv > $(PIN_ORDER_FAULT)/kyneton_rtw_pins.csv
+	! cmp -s $(HANDOFF)/kyneton_rtw_pins.csv $(PIN_ORDER_FAULT)/kyneton_rtw_pins.csv
+	! $(PIN_ORDER_CHECK) -pins $(PIN_ORDER_FAULT)/kyneton_rtw_pins.csv > $(PIN_ORDER_FAULT)/check.log
+	cat $(PIN_ORDER_FAULT)/check.log
+	grep -q '^PIN ORDER LEF FAIL' $(PIN_ORDER_FAULT)/check.log
+	@swapped=$$(sed -n 2,3p $(HANDOFF)/kyneton_rtw_pins.csv | cut -d, -f1 | sort); \
+	failed=$$(sed -n 's/^FAIL  \([^:]*\): .*/\1/p' $(PIN_ORDER_FAULT)/check.log | sort -u); \
+	lines=$$(grep -c '^FAIL' $(PIN_ORDER_FAULT)/check.log); \
+	echo "pins swapped: $$(echo $$swapped), pins failed: $$(echo $$failed), $$lines lines"; \
+	test -n "$$swapped" -a "$$failed" = "$$swapped" -a $$lines -eq 2

@@ -27,7 +27,7 @@ FOURSTATE_FLAGS := -g2012 -s fourstate_tb
 
 OWN_CHECKS      := check-floorplan-final check-clock-tree check-slvt fourstate check-hold check-clock-spacing \
                    check-handoff-sdc check-clock-tree-fault check-slvt-fault fourstate-fault check-hold-fault \
-                   check-clock-spacing-fault check-handoff-sdc-fault \
+                   check-clock-spacing-fault check-handoff-sdc-fault check-pin-order-lef-fault \
                    $(if $(REVB_CHECK),check-revb-budgets check-revb-budgets-fault check-revb-floorplan-fault eco-shapes-fault)
 
 .PHONY: own-checks $(OWN_CHECKS)
