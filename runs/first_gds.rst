@@ -183,8 +183,9 @@ and its extracted routes, it read::
 
 Such a swap changes no pin, and the repair stage of run 9 first made it after
 the routing repair. There it took the wires of the swapped cell's nets away
-(``runs/grid_and_margins.rst``), and it was taken out again. It would not
-have mended the slew miss, whose cause is the wire's resistance.
+(run record "Run 9: SRAM grid and repair margins"), and it was taken out
+again. It would not have mended the slew miss, whose cause is the wire's
+resistance.
 
 Not done in this run: the hand-off views.
 

@@ -202,7 +202,48 @@ the clock of 5,529 registers (specification, section 18.7). With both
 changed, ``make revb-measure`` read the same figures as sign-off for every
 port group.
 
-6 Not checked
+The script differed from sign-off in three ways, each since changed:
+
+1. It read the SDC before the parasitics, so ``at_mean_arrival`` took its
+   reference register from clock arrivals without wires, a register that
+   lies later than the mean once the wires are read. On run 16's base at FF
+   this made input hold 3.5 ps lower and output hold 3.4 ps higher than
+   sign-off's.
+2. In mode ``shift`` the stock Liberty's clock gate passes no clock edge
+   with its SE input held at 1, so 5,529 of the 10,097 core registers had
+   no clock, and the mean was taken over the ungated registers alone. That
+   took another 4.4 ps from the request inputs' hold at FF on run 16's base.
+   The script now lifts the case analysis on ``scan_en`` in mode ``shift``.
+3. A port load set after the parasitics is not timed until they are read
+   again, so they are now read again after the SDC.
+
+On run 16's base the changed script reads the same worst hold slack as
+sign-off, to the 0.1 ps it prints, for every port group at FF in both
+modes, and the same worst setup slack at SS in mode ``func`` for the five
+groups whose worst path sign-off's report names. On run 13's base, before
+the change, it had read the request inputs' hold at FF in mode ``shift`` as
+-2.8 ps (``req_tag[7]``), where sign-off read no hold slack below +0.9 ps
+(run record "Run 15: revision B by ECO on run 13's base", section 1).
+
+6 Clock-rule shapes of the routed base
+======================================
+
+The tree builder gives the clock nets non-default rules (``CTS_NDR_*``) that
+double each layer's spacing, and at this run the flow kept the builder's
+default. On run 16's routed base, 452 M1 shapes and 1,493 M2 shapes of rule
+nets (1,945 in all) lie nearer to another shape than the rule, every one at
+or within 0.1 um of a pin of its own net: vias beside the rails and the
+cells' own pins and obstructions, and M2 access jogs of about 23 nm. None is
+nearer than the layer's own spacing. One M3 via of a rule net lies 0.032 um
+from another via, and M4 to M7 hold the rule.
+
+The router's final check passes these shapes, but a router that loads them
+again flags them, and in run 15 it stopped on them (DRT-1231, run record
+"Run 15: revision B by ECO on run 13's base", section 3). The same happened
+on the platform's small example design. This is why the ECO stage lowers the
+rules' M1 and M2 spacing while its router runs (section 4).
+
+7 Not checked
 =============
 
 * Detailed routing was not repeated, with or without the wrapper.

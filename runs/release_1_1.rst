@@ -8,8 +8,9 @@ ce01de6 with an empty build folder, at the committed thread counts.
 not start beside the hold stage that was then being tried on run 17's base
 (each router needs 25 to 32 GB of the machine's 47). ``make signoff``
 followed. While the clone's detailed routing ran, run 17's base failed
-sign-off on slew (``runs/release_trial.rst``, section 6), and the hold
-stage was given a slew repair (commit a2d187f). Once detailed routing had
+sign-off on slew (run record "Run 17: the release build, stopped at the
+base's hold stage", section 6), and the hold stage was given a slew repair
+(commit a2d187f). Once detailed routing had
 finished, ``make signoff`` was stopped by hand in the repair stage, the
 clone was brought to commit 0073032, and ``make signoff`` was started
 again. Between ce01de6 and 0073032 no input of a stage before the hold

@@ -173,12 +173,13 @@ From the stage's report (``5_5_hold.rpt``) and its measurement
     M4     2139    0           0     0.055    0.048    90.732 34.884    net8813 beside clknet_0_ring_clk
     M5     646     0           0     0.072    0.048    89.580 34.902    net8813 beside clknet_0_ring_clk
 
-Both walker nets of the earlier approaches (``_0562_`` of walker 5 and
-``_2118_`` of walker 6) are among the measured nets, and neither lies
-nearer than the rule. The hold figures of the stage's summary, estimated on
-the changed nets, were at FF before and after: request inputs 4.2 -> 15.4,
-table inputs 4.6 -> 15.3, scan inputs 1.2 -> 15.1, resets 7.1 -> 21.8,
-internal 7.7 -> 10.8 ps.
+The report's ``clock_changed`` line gave 13 shapes of ``delaynet_18_clk``
+removed or added. Both walker nets of the earlier approaches (``_0562_`` of
+walker 5 and ``_2118_`` of walker 6) are among the measured nets, and
+neither lies nearer than the rule. The hold figures of the stage's
+summary, estimated on the changed nets, were at FF before and after:
+request inputs 4.2 -> 15.4, table inputs 4.6 -> 15.3, scan inputs
+1.2 -> 15.1, resets 7.1 -> 21.8, internal 7.7 -> 10.8 ps.
 
 6 Final stage, own checks and sign-off of the base
 ==================================================

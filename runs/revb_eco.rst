@@ -47,6 +47,28 @@ section 18.7, on the trial's table-port groups in both modes, and passed
 logs, at the table inputs' +33.2 ps, and its fault
 (``revb-criteria-fault``) failed as expected.
 
+In run 14 the +33.2 ps path ran through ``tbl_resp_valid``, whose BUFx2
+port buffer (75.8 ps) and the NAND2x2 that it drives (104.5 ps) were the
+path's largest stages, so step 1 of the fallback resized that buffer one
+drive strength and no further step was needed. The trial's figures against
+the criteria of the specification, section 18.7, are listed below (from
+``eco/measure.tcl`` at SS and FF with run 13's SPEF, the changed nets
+estimated from placement).
+
+===================================  ==========================  ===============
+Criterion                            Bound                       Run 15 trial
+===================================  ==========================  ===============
+Table-port setup at SS, func         at least +40 ps             +53.9 ps
+                                                                 (``tbl_req_ready``)
+Table-port hold at SS and at FF,     at least +15 ps             +53.3 and +17.1 ps
+both modes                                                       (inputs, shift)
+Disturbed share, after fill          below 3%                    0.077%: 51 of
+                                                                 66,230 moved,
+                                                                 one also resized
+Routed skew, for a flop move         at most 70 ps in the base   61.9 ps, no flop
+                                                                 needed to move
+===================================  ==========================  ===============
+
 In mode ``shift`` the script reads -2.8 ps of hold at FF at ``req_tag[7]``,
 on the base as on the trial; the ECO touches none of the request path.
 
