@@ -319,6 +319,44 @@ next fill's payload word. A read of ``TABLE_BASE`` or ``WINDOW[w]`` returns the
 value in use, which a write changes at the edge where the invalidation that it
 starts enters R2.
 
+6.1 Error injection with change C1
+----------------------------------
+
+With change C1, ``ERR_INJECT`` has a third bit. Bit 2 flips check bit
+``c[6]`` (payload word bit 40) of the next fill's SRAM word. It is 0 after a
+core reset, is written and read back as bit 2, and is cleared by the next
+fill's SRAM write together with bits 0 and 1. A write at the edge of that SRAM
+write is kept and arms the following fill. Bits 0 and 1 behave as without the
+change. The word is flipped by the OR of the set bits' masks: bit 0 or bit 1
+flips ``d[0]``, bit 1 flips ``d[1]`` and bit 2 flips ``c[6]``.
+
+Each hit on the entry after the fill gives the outcome below until the entry
+is removed or written again. The fill's own response is computed from the true
+payload. A normal response is that of a clean entry, with fault 4 if the
+request lacks the permission.
+
+========  ============================  ========  ======  ===========================  ================  =======
+Bits 2:0  Flipped bits                  Syndrome  ``pe``  Response                     Counted in        Entry
+========  ============================  ========  ======  ===========================  ================  =======
+000       none                          0         0       normal                       none              valid
+001       ``d[0]``                      3         1       normal                       ``CORR_COUNT``    valid
+010       ``d[0]``, ``d[1]``            6         0       fault 6                      ``UNCORR_COUNT``  cleared
+011       ``d[0]``, ``d[1]``            6         0       fault 6                      ``UNCORR_COUNT``  cleared
+100       ``c[6]``                      0         1       normal                       ``CORR_COUNT``    valid
+101       ``d[0]``, ``c[6]``            3         0       fault 6                      ``UNCORR_COUNT``  cleared
+110       ``d[0]``, ``d[1]``, ``c[6]``  6         1       device ID bits 2:0 inverted  ``CORR_COUNT``    valid
+111       ``d[0]``, ``d[1]``, ``c[6]``  6         1       device ID bits 2:0 inverted  ``CORR_COUNT``    valid
+========  ============================  ========  ======  ===========================  ================  =======
+
+Value 011 gives the same word as 010, so a hit returns fault 6 with
+``resp_addr`` and ``resp_device`` 0, is counted in ``UNCORR_COUNT``, and
+clears the entry, after which the next lookup of the range misses. Value 111
+gives the same word as 110. Syndrome 6 with odd parity is decoded as a single
+error in ``d[2]``, so a hit returns fault 0 (when permitted) with the correct
+``resp_addr`` and with ``resp_device`` equal to the true device ID XOR 0x07. It
+is counted in ``CORR_COUNT``, the entry stays valid, and every later hit on it
+returns the same.
+
 7 Ordering and collisions
 =========================
 

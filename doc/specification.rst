@@ -1100,104 +1100,60 @@ input slew before and after are in the stage's summary.
 14.2 Clock-wire rules
 ---------------------
 
-The tree builder gives 241 clock nets (116 clock-gate outputs, 123 nets
-driven by BUFx12 and two port nets) one of 119 identical non-default rules
-(``CTS_NDR_*``), which keep each layer's width and double its spacing:
+The tree builder gives the nets of its tree non-default rules of its own
+(``CTS_NDR_*``) that double the spacing on every layer. The router does not
+hold that spacing on M1 and M2 at the clock nets' own pins, beside the
+rails and the cells' own pins, and a router that loads such wires again
+flags them. Once the tree is built, the clock-tree stage
+(``flow/scripts/cts_repair.tcl``) therefore puts the project's own rule,
+``krtw_clock``, on every net that the builder gave a rule (256 nets in the
+build of release 1.2). It keeps each layer's width and has the spacing
+below, so that detailed routing and every later ECO route under one rule.
 
 ==========  ============  ============
 Layers      Own spacing   Rule spacing
 ==========  ============  ============
-M1 to M3    0.018 um      0.036 um
+M1, M2      0.018 um      0.018 um
+M3          0.018 um      0.036 um
 M4, M5      0.024 um      0.048 um
 M6, M7      0.032 um      0.064 um
 ==========  ============  ============
 
-The base's router does not keep the rule on M1 and M2. On run 16's routed
-base, 452 M1 shapes and 1,493 M2 shapes of rule nets lie nearer to another
-shape than the rule, every one at or within 0.1 um of a pin of its own net:
-vias beside the rails and the cells' own pins and obstructions, and M2
-access jogs of about 23 nm. None is nearer than the layer's own spacing. One
-M3 via of a rule net lies 0.032 um from another via, and M4 to M7 hold the
-rule. The router's final check passes these shapes, but a router that loads
-them again flags them, and in run 15 it stopped on them (DRT-1231). The
-same happened on the platform's small example design. The rule comes from
-the tree builder's default, which the flow keeps, and no project script
-changes it.
+M1 and M2 at their own spacing are judged by sign-off's routing and DRC
+checks.
 
-The routed-database ECO stage (``flow/scripts/eco_route.tcl``), which the
-hold stage and revision B both use, therefore lowers the rules' M1 and M2
-spacing to the layers' own while the router runs, and keeps the rules from
-M3 up. After routing it measures every rerouted wire, and every other wire
-that the router changed, against the wires of the rule nets on M3 to M7
-(``flow/scripts/eco_spacing.tcl``), and fails on any approach nearer than
-the rule. ``make check-clock-spacing`` runs the same measurement on a final
-database, and ``make check-clock-spacing-fault`` shows it failing on a wire
-placed at the layer's own spacing beside a clock wire.
-
-On run 16's base, the hold stage with the rules kept from M3 up routed its
-126 changed nets to no violation and left no approach nearer than a rule.
-Until then the stage took the rules off altogether. Run 16's base hold
-stage left one net (``net11879``) 0.018 um from a clock wire on M3 (rule
-0.036 um, 3 approaches), and its revision B ECO and hold stages left 46
-approaches on 12 nets on M3 to M6, the nearest 0.018 um on M3 and 0.024 um
-on M4 and M5 (rule 0.048 um), all beside the walkers' gated-clock clone
-nets near the table port.
-
-The router also rips up clock wires in the windows that it repairs. In
-run 17's base hold stage (136 changed nets, rules kept from M3 up) it moved
-one via of ``delaynet_18_clk`` by 72 nm, with a short M2 and M3 jog, and a
-rerouted walker net then lay 0.032 um from that clock wire on M3 (rule
-0.036 um); the stage failed on both (FLW-0961 and FLW-0962). Holding the
-clock and rule nets as fixed special wires while the router ran was tried
-next: their M1 and M2 shapes then stood as obstacles at the pins beside
-them, the router kept 6,766 violations through two iterations and stopped
-on a pin without access point (DRT-1231), and that try was stopped.
-
-The stage then kept a copy of every clock and rule net's wire before
-routing, put back a clock or rule wire that the router had changed, routed
-the nets beside it again, and failed on a changed clock or rule wire left
-after three rounds. In run 17 the rounds did not serve: the router moved
-the same clock via again after each. The cause was in the base. There the
-clock via stood 0.032 um from a via of another net
-(``u_miss/g_walker[5].u_walker/_0562_``) on the same M3 track, nearer than
-the rule, and the base's router had passed it in its final check; a router
-that loads the base with the rule kept on M3 finds the approach and clears
-it by moving the clock wire. The repair stage after detailed routing
+The base's router can also pass an approach on M3 that a later router
+clears by moving a clock wire. The repair stage after detailed routing
 (``flow/scripts/route_repair.tcl``) therefore loads the routed base once
-more with the rules as the ECO stage routes with them and repairs what the
-router then finds, while the clock wires may still change. On run 17's base
-it found that one violation and moved the clock via exactly as the hold
-stage's router had. In the repaired base the moved via stood 0.032 um from
-a via of another walker net on its new M3 track: the router that clears
-such an approach on loading makes a new one when it moves the wire, and
-passes it. The hold stage on that repaired base changed the wire of
-``delaynet_18_clk`` again in its first routing, with no approach nearer
-than a rule, and putting it back did not hold.
+more under the rule and repairs what its router finds, clock wires
+included, before a later stage holds them. Its step that lowers a rule's
+M1 and M2 spacing while it runs changes nothing under ``krtw_clock``.
 
-The router routes a clock net that it rips up under the net's rule, so a
-moved clock wire is not itself a fault; an approach nearer than the rule
-is. The stage (``flow/scripts/eco_rule_wires.tcl``) therefore keeps the
-shapes of every clock and rule net from before routing, and after routing
-measures against the rule wires on M3 to M7: every net that the stage
-routed or whose wire the router changed, every signal net with a shape
-within 1 um of a clock or rule wire's changed shapes, and those clock and
-rule nets. Nets without a rule that lie nearer than a rule lose their
-wires and are routed again, up to three rounds, and the stage fails on any
-approach nearer than the rule that is left. Its report lists the changed
-clock and rule wires (``clock_changed``, with the number of shapes removed
-or added) and every net measured (``measured``), and ``make
-check-clock-spacing`` measures the same nets on the final database. A
-changed clock wire changes the tree's delays by its new shapes; the final
-database's insertion delay and skew are checked after the stage (``make
-check-clock-tree``) and sign-off times the extracted tree.
+The ECO stage (``flow/scripts/eco_route.tcl``), which the hold stage and
+revision B both use, keeps the shapes of every clock and rule net from
+before routing. The router routes a clock net that it rips up under the
+net's rule, so a moved clock wire is not a fault in itself. After routing
+the stage measures the nets below against the rule wires on M3 to M7:
 
-On run 17's repaired base (commit ce01de6), the hold stage added 68
-buffers, routed the 136 changed nets to no violation in 32 minutes at 12
-threads, and changed the wire of one clock net (``delaynet_18_clk``, 13
-shapes removed or added); it measured 263 nets, 117 of them beside that
-net's changed shapes, and found no approach nearer than a rule, so no round
-ran. The nearest approaches were 0.054 um on M3 (rule 0.036 um, beside
-``delaynet_18_clk``) and 0.055 um on M4 (rule 0.048 um).
+* every net that the stage routed or whose wire the router changed,
+* every signal net with a shape within 1 um of a clock or rule wire's
+  changed shapes,
+* those changed clock and rule nets.
+
+A net without a rule that lies nearer than a rule loses its wire and is
+routed again, for up to three rounds, and the stage fails on any approach
+nearer than a rule that is left (FLW-0962). Its report lists the changed
+clock and rule wires (``clock_changed``) and every net measured
+(``measured``). ``make check-clock-spacing`` measures the same nets on a
+final database, and ``make check-clock-spacing-fault`` shows it failing on
+a wire placed at the layer's own spacing beside a clock wire. A changed
+clock wire reaches the tree's delays, which ``make check-clock-tree`` and
+sign-off measure on the final database.
+
+The runs that led to these rules are recorded in the run records "Run 15:
+revision B by ECO on run 13's base" (sections 3 and 4), "Run 16: hold repair
+after routing, and repeat builds" (sections 4 and 6) and "Run 17: the
+release build, stopped at the base's hold stage" (sections 2 to 5).
 
 15 Power grid
 =============
@@ -1747,128 +1703,247 @@ base differs from run 9 in its clock leaves, clock gates and scan order
 slacks, disturbed count and clock figures are measured again. ``make revb``
 runs ``make revb-trial`` and ``make revb-measure`` on the final base's
 routed database first, with sign-off's extraction of it
-(``REVB_SPEF_SLOW``, ``REVB_SPEF_FAST``) or else the flow's SPEF, and the ECO
-is accepted only if the trial meets the criteria below.
+(``REVB_SPEF_SLOW``, ``REVB_SPEF_FAST``) or else the flow's SPEF. The ECO
+stage runs only after ``make revb-criteria`` finds that the trial's
+table-port groups meet the criteria below in both modes.
 
-===================================  ==========================  ===============
-Criterion                            Bound                       Run 9 trial
-===================================  ==========================  ===============
-Table-port setup at SS, at global    at least +40 ps, the        52.4 ps
-routing                              flow's setup margin
-Table-port hold at SS and at FF      at least +15 ps, the        51.8 and 21.1 ps
-                                     flow's hold repair target
-Disturbed share, after fill          below 3%                    0.21%
-Routed skew, for a flop move         at most 70 ps in the base   74.0 ps, no
-                                                                 flop may move
-===================================  ==========================  ===============
+===================================  ========================================
+Criterion                            Bound
+===================================  ========================================
+Table-port setup at SS, at global    at least +40 ps, the flow's setup margin
+routing
+Table-port hold at SS and at FF      at least +15 ps, the flow's hold repair
+                                     target
+Disturbed share, after fill          below 3%
+Routed skew, for a flop move         at most 70 ps in the base
+===================================  ========================================
 
 A miss is closed by the fallback of section 18.3, and a flop is moved only
-under section 18.5.
+under section 18.5. The moves alone left ``tbl_resp_valid`` short of the
+setup criterion on run 13's base, so the edit script takes step 1 of the
+fallback for that net and resizes its port buffer from BUFx2 to BUFx3. On
+run 18's base, the base of release 1.1, the trial met every criterion with
+74 of 66,316 placed cells disturbed (0.112%), and the routed skew was
+62.8 ps (run record "Run 18: release 1.1", sections 3 and 4). The trials
+before it are recorded in the run records "Run 14: revision B on run 13's
+base" and "Run 15: revision B by ECO on run 13's base".
 
-The final base is run 13's (commit 2ce8df6). Its trial and port timing ran
-first without the fallback (run 14), and missed one criterion: the table
-inputs kept +33.2 ps of setup at SS, at ``tbl_resp_valid``, whose BUFx2 port
-buffer (75.8 ps) and the NAND2x2 that it drives (104.5 ps) were the path's
-largest stages. Step 1 of the fallback then resized that port buffer one
-drive strength, to BUFx3, and no further step was needed. ``make revb``
-checks the criteria on the trial's timing (``revb-criteria``) before the
-ECO stage runs, and the check failed on run 14's figures. The figures of
-run 15's trial, with the fallback, are listed below (ps, from
-``eco/measure.tcl``, at SS and FF with run 13's SPEF; the changed nets
-estimated from placement).
+The trial is timed by ``eco/measure.tcl``, one corner a session. The script
+reads the parasitics before the SDC, because ``at_mean_arrival`` takes its
+reference register from the mean clock arrival with the wires, and reads
+them again after the SDC, so that the port loads are timed. In mode
+``shift`` it lifts the case analysis on ``scan_en``, because the stock
+Liberty's clock gate passes no clock edge with its SE input held at 1.
+Every flop is then timed on its data and on its scan input. On run 16's
+base the script read the same worst hold slack as sign-off, to 0.1 ps, for
+every port group at FF in both modes, and the same worst setup slack at SS
+in mode ``func`` for the five groups whose worst path sign-off's report
+names (run record "Run 16: hold repair after routing, and repeat builds",
+section 5).
 
-===================================  ==========================  ===============
-Criterion                            Bound                       Run 15 trial
-===================================  ==========================  ===============
-Table-port setup at SS, func         at least +40 ps             +53.9 ps
-                                                                 (``tbl_req_ready``)
-Table-port hold at SS and at FF,     at least +15 ps             +53.3 and +17.1 ps
-both modes                                                       (inputs, shift)
-Disturbed share, after fill          below 3%                    0.077%: 51 of
-                                                                 66,230 moved,
-                                                                 one also resized
-Routed skew, for a flop move         at most 70 ps in the base   61.9 ps; no flop
-                                                                 needed to move
-===================================  ==========================  ===============
-
-The same script read the request inputs' hold at FF in mode ``shift`` as
--2.8 ps (``req_tag[7]``) on run 13's base, where sign-off read no hold slack
-below +0.9 ps. The script then differed from sign-off in three ways, each
-now changed:
-
-1. It read the SDC before the parasitics, so ``at_mean_arrival`` took its
-   reference register from clock arrivals without wires, a register that
-   lies later than the mean once the wires are read. On run 16's base at
-   FF this made input hold 3.5 ps lower and output hold 3.4 ps higher than
-   sign-off's.
-2. In mode ``shift`` the stock Liberty's clock gate passes no clock edge
-   with its SE input held at 1, so 5,529 of the 10,097 core registers had
-   no clock, and the mean was taken over the ungated registers alone. That
-   took another 4.4 ps from the request inputs' hold at FF on run 16's
-   base. The script now lifts the case analysis on ``scan_en`` in mode
-   ``shift``, which times every flop on its data and on its scan input.
-3. A port load set after the parasitics is not timed until they are read
-   again, so they are read again after the SDC.
-
-On run 16's base, the script now reads the same worst hold slack as
-sign-off, to the 0.1 ps it prints, for every port group at FF in both
-modes, and the same worst setup slack at SS in mode ``func`` for the five
-groups whose worst path sign-off's report names. The trial criteria above
-rest on that script.
-
-Run 15 then routed revision B with the ECO stage and signed it off. Its
-record gives the ECO's report, the worst paths before and after, and the
-change that the stage needed: the clock nets' non-default rules are taken
-off while the router runs and put back afterwards, and the stage checks
-that no clock net's wire shapes changed.
+The ECO stage routes revision B under the clock-wire rules of section 14.2.
 
 19 Repeatability
 ================
 
 A build of one commit must give the same databases each time, so that a
-release run's figures can be made again. The flow's log table gives the SHA-1
-of each stage's database, and the databases of three builds of commit b5ac6cd
-were compared stage by stage: the clean build of the release 1.0 review and
-two builds of run 16, started together on one machine in checkouts at
-different paths.
+release run's figures can be made again. The flow's log table gives the
+SHA-1 of each stage's database, and builds are compared by it. OpenROAD
+runs through ``flow/scripts/openroad_fixed.sh``, which turns off
+address-space randomization for every stage of the flow. The order of the
+database's objects follows their addresses, and every later stage visits
+the database in that order, so with randomization on, the clock tree's
+timing repair stored its buffers in another order in each run. The stages
+repeat as listed below.
 
 =========================================  ====================================
-Stage                                      Result
+Stage                                      Repeats
 =========================================  ====================================
-Synthesis to detailed placement            identical in all three
-(``1_synth`` to ``3_5_place_dp``)          (``3_5_place_dp`` 36975157a80f8be53039)
-Clock tree (``4_1_cts``)                   three different files
+Synthesis to detailed placement            in any folder (``3_5_place_dp``
+(``1_synth`` to ``3_5_place_dp``)          36975157a80f8be53039)
+Clock tree (``4_1_cts``)                   in the same folder only
+Global routing (``5_1_grt``)               no, two runs of one tree differed
+Detailed routing (``5_2_route``)           not run twice
 =========================================  ====================================
 
-The two clock-tree databases of run 16 hold the same instances, masters,
-places, orientations and connections. They differ only in the order of 12 of
-the buffers that timing repair adds after the tree (``rebuffer*``), and of
-their nets, in the database. Every later stage visits the database in its
-order, so global and detailed routing differ from there on, and with them
-wire length and slack. A second run of the same stage in the same checkout
-gave a fourth order. The order follows the objects' addresses, which
-address-space randomization changes from run to run. OpenROAD therefore runs
-through ``flow/scripts/openroad_fixed.sh``, which turns the randomization off
-for every stage of the flow. Two clock-tree runs from the same placement then
-gave the same file (48baa297398ce934e364). A run in another checkout, whose
-paths have other lengths, gave another order again, so the fix makes a
-rebuild in the same folder repeat, and a build elsewhere is a new sample.
+A folder whose paths have other lengths gives another clock-tree database,
+and two global routes of one tree differed in 17 kB of their 73 MB
+databases, with the same instances, nets, order, guides, guide flags, pin
+access points and modules. Each build is therefore a sample. The run record
+"Run 16: hold repair after routing, and repeat builds", section 1, gives the
+comparisons.
 
-After the repeated tree, two global-routing runs differed in 17 kB of their
-73 MB databases, with the same instances, nets, order, guides, guide flags,
-pin access points and modules. That part has not been found, and detailed
-routing has not been repeated.
+The spread between samples is sized from three builds. Against run 13,
+the release 1.0 review's build signed off with 54 um more wire, setup
+3.4 ps lower and hold 0.2 ps lower, and run 16 with 94 um more wire and setup 2.6 ps lower, after a hold stage that run 13 did
+not have. The hold stage repairs each build on its own extraction, so the
+spread reaches port hold only through the nets that the stage changes and
+times on estimates. The final port figures of run 16's base came out 0.3
+to 0.4 ps below the stage's own estimates, and 3.7 ps below on the reset
+pins. The 5 ps between the stage's port target (+15 ps) and the required
++10 ps, and the 4 ps between its internal target (+10 ps) and the required
++6 ps, cover both. The clock-rule check of section 14.2 is geometric and is
+met exactly or not at all, so it needs no margin.
 
-Until a build repeats from end to end, each build is a sample, and the
-spread between samples is sized from three of them. Against run 13, the
-review's build signed off with 54 um more wire, setup 3.4 ps lower and hold
-0.2 ps lower, and run 16 with 94 um more wire and setup 2.6 ps lower, after
-a hold stage that run 13 did not have. The hold stage repairs each build on
-its own extraction, so the spread reaches port hold only through the nets
-that the stage changes and times on estimates: the final port figures of
-run 16's base came out 0.3 to 0.4 ps below the stage's own estimates, and
-3.7 ps below on the reset pins. The 5 ps
-between the stage's port target (+15 ps) and the required +10 ps, and the
-4 ps between its internal target (+10 ps) and the required +6 ps, cover
-both. The clock-rule check of section 14.2 is geometric and is met exactly
-or not at all, so it needs no margin.
+20 Change C1: check-bit error injection
+=======================================
+
+20.1 Function
+-------------
+
+Change C1 adds bit 2 to ``ERR_INJECT``, so that the correctable check-bit
+error of section 5.4 (syndrome 0 with ``pe`` = 1) can be produced. Bit 2
+flips check bit ``c[6]``, which is bit 40 of the payload word, in the SRAM
+word of the next fill. Bits 0 and 1 keep their function unchanged.
+
+Bit 2 is handled exactly as bits 0 and 1. It is 0 after a core reset, takes
+bit 2 of each ``ERR_INJECT`` write, and reads back as bit 2 of
+``ERR_INJECT``. Bits 3 to 63 still read 0 and ignore writes. A fill's SRAM
+write clears all three bits when any of them is set. A write of
+``ERR_INJECT`` at the edge of that SRAM write takes precedence over the
+clear, and the value written then arms the next fill.
+
+The flip mask of the fill's SRAM word is the OR of the masks of the set bits.
+Bit 0 or bit 1 flips ``d[0]`` (word bit 0), bit 1 flips ``d[1]`` (word bit 1),
+and bit 2 flips ``c[6]`` (word bit 40). The fill's own response is computed
+from the true payload. Every later hit on the entry reads the flipped word and
+is decoded as in section 5.4, until the entry is removed or written again.
+
+The outcome of such a hit for each value of bits 2:0 is listed below. The
+syndrome is that of the position table of section 5.4. A normal response is
+that of a clean entry: fault 0 with the translated address and device ID, or
+fault 4 if the request lacks the permission. A fault 6 response carries 0 in
+``resp_addr`` and ``resp_device``.
+
+========  ============================  ========  ======  ==================  ===========================  ================  =======
+Bits 2:0  Flipped bits                  Syndrome  ``pe``  Decoded as          Response                     Counted in        Entry
+========  ============================  ========  ======  ==================  ===========================  ================  =======
+000       none                          0         0       clean               normal                       none              valid
+001       ``d[0]``                      3         1       ``d[0]`` in error   normal                       ``CORR_COUNT``    valid
+010       ``d[0]``, ``d[1]``            6         0       uncorrectable       fault 6                      ``UNCORR_COUNT``  cleared
+011       ``d[0]``, ``d[1]``            6         0       uncorrectable       fault 6                      ``UNCORR_COUNT``  cleared
+100       ``c[6]``                      0         1       check bit in error  normal                       ``CORR_COUNT``    valid
+101       ``d[0]``, ``c[6]``            3         0       uncorrectable       fault 6                      ``UNCORR_COUNT``  cleared
+110       ``d[0]``, ``d[1]``, ``c[6]``  6         1       ``d[2]`` in error   device ID bits 2:0 inverted  ``CORR_COUNT``    valid
+111       ``d[0]``, ``d[1]``, ``c[6]``  6         1       ``d[2]`` in error   device ID bits 2:0 inverted  ``CORR_COUNT``    valid
+========  ============================  ========  ======  ==================  ===========================  ================  =======
+
+Values 110 and 111 make a triple error that the code takes for a single
+error. Its syndrome is p(0) XOR p(1) = 3 XOR 5 = 6, which is p(2), and its
+parity is odd. The decoder therefore inverts ``d[2]`` as well as leaving the
+stored ``d[0]`` and ``d[1]`` inverted, so ``resp_device`` is the true device
+ID XOR 0x07. The device base and the permission bits are correct, so
+``resp_addr`` is correct and the permission check is that of a clean entry
+(fault 0 when permitted). The hit is counted in ``CORR_COUNT`` and the entry
+stays valid, so every later hit on it returns the same wrong device ID and
+counts again until the entry is removed or written again. Value 101 is a
+double error (syndrome 3 with even parity) and is detected as uncorrectable.
+
+20.2 Spare cells
+----------------
+
+Change C1 is made in metal on the routed databases of both revisions, so
+the base carries spare cells from its floorplan on. They are placed by
+``flow/scripts/spares.tcl`` after the power grid and before global
+placement, and are fixed there, so that the placer works around them. The
+script finds the rows, the macros and the placement blockages (the SRAMs'
+pin channels) by query and puts one cluster on each point of a grid of
+20 um pitch over the core that is clear of a macro with a 1 um halo, of a
+blockage, and that has room in two adjacent rows within 10 um. The pitch
+keeps every cell of the block within about 14 um in x and y of a cluster,
+where the wire of an x1 gate adds a few picoseconds at SS. The grid serves
+every region of section 13.2, since a later change can fall anywhere.
+
+Each cluster holds the cells below, all LVT, which are the functions that
+a small change of control logic needs. The flop is the design's own scan
+flop, so that the chain stitcher and the leaf walk take it like any other.
+
+=======================  =====  ================================================
+Cell                     Count  Reason
+=======================  =====  ================================================
+``SDFHx1_ASAP7_75t_L``   1      a register bit, on the clock root and in a chain
+``INVx2_ASAP7_75t_L``    2      polarity, since the flops give only QN
+``NAND2x1_ASAP7_75t_L``  2      AND and OR terms in either polarity
+``NOR2x1_ASAP7_75t_L``   2
+``AND2x2_ASAP7_75t_L``   1      a term that drives a longer wire
+``OR2x2_ASAP7_75t_L``    1
+``AOI21x1_ASAP7_75t_L``  1      a register's next state (load, hold, reset)
+``OAI21x1_ASAP7_75t_L``  1
+``AO22x1_ASAP7_75t_L``   1      a two-way select
+``XOR2x1_ASAP7_75t_L``   1      a flip of a data or check bit
+``BUFx4_ASAP7_75t_L``    1      slew repair on a changed net
+``TIELOx1_ASAP7_75t_L``  1      ties every input of the cluster
+=======================  =====  ================================================
+
+The build of release 1.2 placed 46 clusters (32 west of the payload SRAM
+column, 10 in the band of the north SRAMs and 4 east of the column), 690
+cells with their tie cells, 77.8 um2 or 0.33% of the core. Every gate input
+and each flop's D input is on its cluster's tie net, gate outputs are open,
+and the gates, the tie cells and the tie nets are marked do-not-touch, so
+that no repair sizes, buffers or removes them. Each spare flop's clock pin
+is on the clock root net before the tree is built, so the tree builder
+hangs it on a leaf that no clock gate stops (all 46 on such leaves in that
+build), and using it changes no clock net. The flops are stitched into the
+chains of ``clk`` (15 chains of 675 or 676 flops).
+
+20.3 Gate-level patch
+---------------------
+
+Synthesis gives each of ``inject_single`` and ``inject_double`` the next
+state ``AOI21(NAND2(access_data[i], write), OR3(QN, inject_used, write),
+reset)``, where ``write`` is ``NOR2(address is not 0x06, NAND2(access_valid,
+access_write))``. ``inject_used`` is ``OA21(inject_double, inject_single,
+fill)``, and the same net also forms the flip of ``d[0]``. The patch
+(``eco/c1/c1_edit.tcl``) finds these cells from the registers and nets by
+their netlist names, checks each function on the way, and stops where one
+differs. It takes the nearest cluster to ``inject_single`` for the register
+and the nearest to the gate of the fill word's bit 40 for the fill side.
+
+=====================  =====================================================
+Spare cell             Function
+=====================  =====================================================
+flop                   bit 2 (Q inverted on QN), D from the AOI21 below
+INV                    ``check = NOT QN``
+NAND2                  ``data_term = NAND(access_data[2], write)``
+NOR2                   ``hold_low = NOR(used_new, write)``
+NAND2                  ``hold_term = NAND(hold_low, check)``
+AOI21                  ``D = AOI21(data_term, hold_term, reset)``
+NOR2                   ``read_term = NOR(address is not 0x06, QN)``
+OR2                    ``read_value[2] = OR(read_value[2], read_term)``
+AND2 (fill side)       ``fill_check = AND(fill, check)``
+OR2 (fill side)        ``used_new = OR(inject_used, fill_check)``
+XOR2 (fill side)       ``fill_word[40] = XOR(parity, fill_check)``
+=====================  =====================================================
+
+``used_new`` goes only to the clear inputs of the two existing registers
+and of bit 2, so that the flip of ``d[0]`` keeps ``inject_used``.
+``read_value[2]`` is 0 at address 0x06 in the base. Every load of the old
+``read_value[2]`` and of the old fill word's bit 40 (SRAM input and buffers)
+moves to the new net.
+
+20.4 Timing
+-----------
+
+The patch adds one gate to three existing paths: the read-back bit into the
+register crossing's capture, the fill word's check bit into the payload
+SRAMs' write data, and the clear of the two injection registers. The new
+register's own paths pass through two or three gates. All are paths of
+``clk``, with no exception. The ECO report lists setup and hold at every
+load of a changed net at SS and FF, before and after the change, and the
+own hold-margin check of section 14.1 is the gate for them. A miss is
+repaired only with spare cells (a spare buffer for slew, another spare
+gate nearer to the load), never with a new cell.
+
+20.5 Frozen items
+-----------------
+
+The change keeps every cell of the revision that it changes, with its
+master and place, the fill included, and the clock tree with every clock
+buffer, gate and sink, the ports, the pin shapes, the pin order and the
+outline. Its sign-off configurations (``kyneton_rtw-c1`` on the base and
+``kyneton_rtw-revb-c1`` on revision B) hold these in a ``[frozen]`` table
+against the revision's routed database and hold the added, moved, resized
+and removed cells at 0. The ECO stage runs in its metal-only mode: it
+removes no fill, places nothing and adds no antenna diode, and fails on any
+cell that differs afterwards. The LEF abstract and the pin-order table of
+each changed revision equal those of the revision that it changes.

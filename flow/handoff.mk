@@ -6,15 +6,16 @@
 # Each variant's views go to a folder of its own (build/handoff/base,
 # build/handoff/revb). Revision B takes its constraints from eco/.
 HANDOFF        := build/handoff/$(FLOW_VARIANT)
-REVB_HANDOFF   := $(filter revb,$(FLOW_VARIANT))
+REVB_HANDOFF   := $(filter revb revb_c1,$(FLOW_VARIANT))
+ECO_HANDOFF    := $(filter revb c1 revb_c1,$(FLOW_VARIANT))
 HANDOFF_SDC    := $(if $(REVB_HANDOFF),eco,constraints)
 
-# Revision B's database comes from the ECO stage (make revb), which copies
-# the base's stages into its variant. Its stage stamps are neither followed
+# The databases of revision B and of change C1 come from ECO stages (make
+# revb, make c1, make revb-c1), which copy another variant's stages. Its stage stamps are neither followed
 # nor rewritten here, because a stage remade in that variant would drop the
 # ECO. Its views follow the date of its database instead.
-HANDOFF_STAGE  := $(if $(REVB_HANDOFF),,$(FLOW_STAMPS)/final.sum)
-HANDOFF_FINAL  := $(if $(REVB_HANDOFF),$(FINAL_ODB) $(FINAL_GDS),$(FLOW_STAMPS)/final.done)
+HANDOFF_STAGE  := $(if $(ECO_HANDOFF),,$(FLOW_STAMPS)/final.sum)
+HANDOFF_FINAL  := $(if $(ECO_HANDOFF),$(FINAL_ODB) $(FINAL_GDS),$(FLOW_STAMPS)/final.done)
 HANDOFF_INPUTS  = $(HANDOFF_STAGE) flow/config.mk:Hand-off constraints/func.sdc constraints/shift.sdc \
                   $(if $(REVB_HANDOFF),eco/func.sdc eco/shift.sdc) \
                   flow/scripts/handoff_corner.tcl flow/scripts/handoff_sdc.tcl \

@@ -15,20 +15,25 @@ FINAL_CHECK_ODB ?= $(CHECK_RESULTS)/6_final.odb
 
 # Revision B (make own-checks FLOW_VARIANT=revb) is judged with its own
 # constraints and table-port side, and against the base's routed database.
-# Its 4_cts.odb is the base's own copy.
-REVB_CHECK      := $(filter revb,$(FLOW_VARIANT))
+# Its 4_cts.odb is the base's own copy. Change C1 on either revision
+# (variants c1 and revb_c1) is judged as its revision, with the four-state
+# simulation on the patched RTL.
+REVB_CHECK      := $(filter revb revb_c1,$(FLOW_VARIANT))
+C1_CHECK        := $(filter c1 revb_c1,$(FLOW_VARIANT))
 CHECK_SDC       ?= $(if $(REVB_CHECK),eco/func.sdc,constraints/func.sdc)
 TABLE_PORT_SIDE ?= $(if $(REVB_CHECK),east,north)
-BASE_CHECK_ODB  ?= $(if $(REVB_CHECK),build/flow/results/asap7/kyneton_rtw/base/6_final.odb)
+BASE_CHECK_ODB  ?= $(if $(REVB_CHECK)$(C1_CHECK),build/flow/results/asap7/kyneton_rtw/base/6_final.odb)
 
 FOURSTATE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FOURSTATE_MORE  := $(sort $(wildcard models/*.v)) tb/cells/ICGx1_ASAP7_75t_R.v tests/fourstate/fourstate_tb.sv
 FOURSTATE_FLAGS := -g2012 -s fourstate_tb
 
-OWN_CHECKS      := check-floorplan-final check-clock-tree check-slvt fourstate check-hold check-clock-spacing \
+OWN_CHECKS      := check-floorplan-final check-clock-tree check-slvt $(if $(C1_CHECK),c1-fourstate,fourstate) \
+                   check-hold check-clock-spacing \
                    check-handoff-sdc check-clock-tree-fault check-slvt-fault fourstate-fault check-hold-fault \
                    check-clock-spacing-fault check-handoff-sdc-fault check-pin-order-lef-fault \
-                   $(if $(REVB_CHECK),check-revb-budgets check-revb-budgets-fault check-revb-floorplan-fault eco-shapes-fault)
+                   $(if $(REVB_CHECK),check-revb-budgets check-revb-budgets-fault check-revb-floorplan-fault) \
+                   $(if $(filter revb,$(FLOW_VARIANT)),eco-shapes-fault)
 
 .PHONY: own-checks $(OWN_CHECKS)
 
