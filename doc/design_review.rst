@@ -513,3 +513,83 @@ open.
        and 5.1 ps at FF. Sign-off's own run on the same database found no hold
        below 7.2 ps at FF, and the difference is not yet traced.
      - open
+
+6 Change C1 plan review
+=======================
+
+The plan of change C1 (Kyneton-RTW specification, section 20) was reviewed
+against the statement of work and the specification by a reviewer who had
+no part in it. The reviewer recomputed the eight outcomes of section 20.1
+from the code's position table, and checked the gate-level patch of section
+20.3 against the function over all 8,192 combinations of its inputs with no
+difference. The six cases found are listed below with the fix taken. A
+finding whose covering run has not passed stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 22 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - 31
+     - C1 on the signed-off databases of release 1.1. They hold no spare
+       cell, so the patch stops on the first cluster query (FLW-0987), and a
+       base with spares is placed again from its floorplan, so it needs its
+       own sign-off and a new revision B.
+     - high
+     - Section 20 states that C1 is made on release 1.2, whose base is
+       rebuilt with spares and signed off and whose revision B is made again
+       by its ECO on that base.
+     - ``make signoff`` of release 1.2 (base, revision B, C1 on each).
+     - open
+   * - 32
+     - A new path. In the base the fill word's bit 40 depends on the parity
+       alone. After C1, R3's kind register reaches the SRAMs' write data bit
+       40 through an AND2 and an XOR2, and the clears through the AND2 and
+       an OR2, and the XOR2 drives all of bit 40's old loads. No slack of
+       these paths was stated, and the clusters hold no delay cell for a hold
+       miss at FF.
+     - medium
+     - Section 20.4 names the new path and the spare cells that serve as
+       hold delay. The ECO report gives setup and hold at every load of a
+       changed net, before and after, at SS and FF.
+     - ``make c1`` timing report (``c1_timing.rpt``), own hold-margin check
+       and sign-off of both C1 configurations.
+     - open
+   * - 33
+     - Wire cost of a cluster. At SS an x1 LVT gate loses about 5 ps/fF and
+       wire is 0.17 fF/um, so a 14 um detour out and back costs about 25 ps,
+       not a few picoseconds.
+     - low
+     - Figure restated in section 20.2.
+     - Section 20.2.
+     - fixed
+   * - 34
+     - Gaps in the grid. Eight grid points fall on the north SRAMs, so a
+       cell in their pin channels can be about 50 um from the nearest
+       cluster.
+     - low
+     - Section 20.2 states the exception. The channels hold only the SRAM
+       inputs' hold buffers.
+     - Section 20.2, spare report of ``make c1`` (spares left by region).
+     - accepted
+   * - 35
+     - No spare flop on ``ring_clk``. Moving a flop's clock pin to the ring
+       clock would change the tree's sinks, which the frozen items forbid.
+     - low
+     - Section 20.2 states the limitation. A later change in the ring domain
+       takes a placed ECO.
+     - Section 20.2.
+     - accepted
+   * - 36
+     - Chain lengths. Section 12 still gave 672 or 673 flops on each chain of
+       ``clk``, where 46 spare flops make 675 or 676.
+     - low
+     - Section 12 corrected (6.76 us a chain at 100 MHz).
+     - ``make check-floorplan`` in CI (chain balance and coverage), passed
+       on the base of release 1.2 (675 to 676 flops, 10,285 stitched).
+     - fixed

@@ -825,9 +825,10 @@ Every flop is scanned. Synthesis maps to ``DFFHQNx1`` to ``DFFHQNx3``
 ``SDFHx1`` family cells and stitches 16 chains by placement. Chains 0 to 14 are
 on ``clk`` and are balanced to within one flop. Chain 15 is on ``ring_clk`` and
 holds the ring domain. No chain ends on the first stage of a synchronizer. The
-frozen RTL has 10,239 flops (section 16.1), 10,088 of them on ``clk``, so chains
-0 to 14 hold 672 or 673 flops each and shift in 6.73 us at 100 MHz, and chain 15
-holds the 151 ring-domain flops.
+frozen RTL has 10,239 flops (section 16.1), 10,088 of them on ``clk``, and the
+base adds 46 spare flops on ``clk`` (section 20.2), so chains 0 to 14 hold 675
+or 676 flops each and shift in 6.76 us at 100 MHz, and chain 15 holds the 151
+ring-domain flops.
 
 Once the clock tree is built, the chains are cut again from one walk through
 the clock leaves of their domain. The leaves are taken in vertical strips of
@@ -1791,6 +1792,12 @@ met exactly or not at all, so it needs no margin.
 20.1 Function
 -------------
 
+Change C1 is made on the routed databases of release 1.2, whose base
+carries the spare cells of section 20.2 and was rebuilt and signed off with
+them, and whose revision B was made again by its ECO on that base (section
+18). The databases of release 1.1 have no spare cells and cannot take the
+change in metal.
+
 Change C1 adds bit 2 to ``ERR_INJECT``, so that the correctable check-bit
 error of section 5.4 (syndrome 0 with ``pe`` = 1) can be produced. Bit 2
 flips check bit ``c[6]``, which is bit 40 of the payload word, in the SRAM
@@ -1850,9 +1857,15 @@ script finds the rows, the macros and the placement blockages (the SRAMs'
 pin channels) by query and puts one cluster on each point of a grid of
 20 um pitch over the core that is clear of a macro with a 1 um halo, of a
 blockage, and that has room in two adjacent rows within 10 um. The pitch
-keeps every cell of the block within about 14 um in x and y of a cluster,
-where the wire of an x1 gate adds a few picoseconds at SS. The grid serves
-every region of section 13.2, since a later change can fall anywhere.
+keeps every cell outside the SRAM band within about 14 um in x and y of a
+cluster. An x1 LVT gate at SS loses about 0.9 ps for each micrometre of wire
+that it drives (0.17 fF/um at about 5 ps/fF), so a detour of 14 um to a
+cluster and back costs about 25 ps. The grid serves every region of
+section 13.2, since a later change can fall anywhere. The exceptions are
+the pin channels of the north SRAMs, whose nearest clusters stand up to
+about 50 um away, and the ring domain, since every spare flop is on
+``clk``: a change there would take a flop of ``clk`` through the register
+crossing, or be made as a placed ECO.
 
 Each cluster holds the cells below, all LVT, which are the functions that
 a small change of control logic needs. The flop is the design's own scan
@@ -1926,13 +1939,17 @@ moves to the new net.
 
 The patch adds one gate to three existing paths: the read-back bit into the
 register crossing's capture, the fill word's check bit into the payload
-SRAMs' write data, and the clear of the two injection registers. The new
+SRAMs' write data, and the clear of the two injection registers. It also
+makes a new path from R3's kind register (``fill``) through the AND2 and
+the XOR2 to the SRAMs' write data bit 40, which in the base depends on the
+parity alone, and through the AND2 and the OR2 to the clears. The new
 register's own paths pass through two or three gates. All are paths of
 ``clk``, with no exception. The ECO report lists setup and hold at every
 load of a changed net at SS and FF, before and after the change, and the
 own hold-margin check of section 14.1 is the gate for them. A miss is
 repaired only with spare cells (a spare buffer for slew, another spare
-gate nearer to the load), never with a new cell.
+gate nearer to the load, a spare buffer or inverter pair as hold delay,
+since the clusters hold no delay cell), never with a new cell.
 
 20.5 Frozen items
 -----------------
