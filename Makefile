@@ -7,7 +7,6 @@ SHELL      := /bin/bash
 BUILD      := build
 # Sign-off runs on a fixed thread count, so that its runs repeat exactly
 SIGNOFF    := signoff run signoff/kyneton_rtw.toml -j 8
-SIGNOFF_B  := signoff run signoff/kyneton_rtw_revb.toml -j 8
 
 .PHONY: all ci ci-signoff ci-early signoff clean
 
@@ -19,12 +18,14 @@ include flow/flow.mk
 include flow/pdn_scan.mk
 include scripts/checks.mk
 include eco/eco.mk
+include eco/c1/c1.mk
+include eco/c1/layout.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: ci-signoff ci-flow ci-early check-floorplan
+ci: ci-signoff ci-flow ci-early check-floorplan ci-c1
 
 # Coverage joined at RTL freeze. The sign-off checks and the flow run side
 # by side under make -j2.
@@ -38,40 +39,64 @@ ci-early: ci-flow
 # Full sign-off
 # ----------------------------------------------------------------------------
 
-# Revision B's trial and ECO read only the base's finished databases, so
-# they run beside the base's sign-off and checks. Each branch runs its steps
-# in order and goes on after a failed one, so that one miss does not hide the
-# others. A failed ECO stage leaves revision B without a database, and its
-# sign-off then fails as well. Each step's wall time goes to
-# build/signoff_times.txt.
-SIGNOFF_LOG := $(BUILD)/signoff_base.log
+# Each branch runs its steps in order and goes on after a failed one, so
+# that one miss does not hide the others. The revisions' ECO stages (revision
+# B, then change C1 on the base and on revision B) run one after another,
+# since each router needs most of the machine's memory, and beside the
+# base's sign-off and checks. Each configuration's sign-off, scan flush and
+# own checks then run in a branch of their own. A step that passed is kept
+# with a stamp of the commit and of the final database that it reads, and a make
+# signoff restarted at the same commit takes it as done. Each step's wall
+# time goes to build/signoff_times.txt.
 STEP_TIMES  := $(BUILD)/signoff_times.txt
+STEP_STAMPS := $(BUILD)/signoff_steps
+RESULTS_OF   = build/flow/results/asap7/kyneton_rtw/$(1)
 
-define timed
-	start=$$(date +%s); $(1); result=$$?; \
-	  echo "$$(( $$(date +%s) - start )) s  $$([ $$result -eq 0 ] && echo ok || echo failed)  $(strip $(2))" >> $(STEP_TIMES); \
-	  [ $$result -eq 0 ]
+# $(1): command, $(2): step name, $(3): variant whose final database it reads
+define step
+	key=$$({ git rev-parse HEAD 2>/dev/null || echo no-commit; \
+	         sha256sum $(call RESULTS_OF,$(3))/6_final.odb 2>/dev/null; } | sha256sum | cut -c1-16); \
+	  stamp=$(STEP_STAMPS)/$$(echo "$(strip $(2))" | tr ' ' _).$$key; \
+	  if [ -e $$stamp ]; then \
+	    echo "0 s  done before  $(strip $(2))" >> $(STEP_TIMES); \
+	  else \
+	    start=$$(date +%s); $(1); result=$$?; \
+	    echo "$$(( $$(date +%s) - start )) s  $$([ $$result -eq 0 ] && echo ok || echo failed)  $(strip $(2))" >> $(STEP_TIMES); \
+	    [ $$result -eq 0 ] && mkdir -p $(STEP_STAMPS) && touch $$stamp; \
+	  fi
+endef
+
+# $(1): configuration, $(2): variant
+define configuration_checks
+	{ failed=0; \
+	  $(call step,signoff run signoff/$(1).toml -j 8 --record,signoff $(2),$(2)) || failed=1; \
+	  $(call step,$(MAKE) --no-print-directory scan-flush FLOW_VARIANT=$(2),scan-flush $(2),$(2)) || failed=1; \
+	  $(call step,$(MAKE) --no-print-directory own-checks FLOW_VARIANT=$(2),own-checks $(2),$(2)) || failed=1; \
+	  exit $$failed; } > $(BUILD)/signoff_$(2).log 2>&1
 endef
 
 signoff: handoff
 	@$(ORFS) elapsed > $(BUILD)/stage_times_base.txt 2>&1 || true
-	@echo "sign-off steps" > $(STEP_TIMES)
+	@echo "sign-off steps, from $$(date -u '+%F %T') at $$(git rev-parse --short HEAD 2>/dev/null)" >> $(STEP_TIMES)
 	status=0; \
-	{ base=0; \
-	  $(call timed,$(SIGNOFF) --record,signoff base) || base=1; \
-	  $(call timed,$(MAKE) --no-print-directory scan-flush,scan-flush base) || base=1; \
-	  $(call timed,$(MAKE) --no-print-directory scan-flush-fault,scan-flush-fault) || base=1; \
-	  $(call timed,$(MAKE) --no-print-directory own-checks,own-checks base) || base=1; \
-	  exit $$base; } > $(SIGNOFF_LOG) 2>&1 & \
+	{ failed=0; \
+	  $(call configuration_checks,kyneton_rtw,base) || failed=1; \
+	  $(call step,$(MAKE) --no-print-directory scan-flush-fault,scan-flush-fault,base) || failed=1; \
+	  exit $$failed; } & \
 	base_job=$$!; \
-	$(call timed,$(MAKE) --no-print-directory revb,revb) || status=1; \
-	$(call timed,$(MAKE) --no-print-directory handoff-revb,handoff-revb) || status=1; \
-	$(ORFS) FLOW_VARIANT=revb elapsed > $(BUILD)/stage_times_revb.txt 2>&1 || true; \
-	wait $$base_job || status=1; \
-	cat $(SIGNOFF_LOG); \
-	$(call timed,$(SIGNOFF_B) --record,signoff revb) || status=1; \
-	$(call timed,$(MAKE) --no-print-directory scan-flush FLOW_VARIANT=revb,scan-flush revb) || status=1; \
-	$(call timed,$(MAKE) --no-print-directory own-checks FLOW_VARIANT=revb,own-checks revb) || status=1; \
+	$(call step,$(MAKE) --no-print-directory revb,revb,base) || status=1; \
+	$(call step,$(MAKE) --no-print-directory handoff-revb,handoff-revb,revb) || status=1; \
+	$(call configuration_checks,kyneton_rtw_revb,revb) & \
+	revb_job=$$!; \
+	$(call step,$(MAKE) --no-print-directory c1-synth c1,c1,base) || status=1; \
+	$(call step,$(MAKE) --no-print-directory handoff-c1,handoff-c1,c1) || status=1; \
+	$(call configuration_checks,kyneton_rtw_c1,c1) & \
+	c1_job=$$!; \
+	$(call step,$(MAKE) --no-print-directory revb-c1,revb-c1,revb) || status=1; \
+	$(call step,$(MAKE) --no-print-directory handoff-revb-c1,handoff-revb-c1,revb_c1) || status=1; \
+	$(call configuration_checks,kyneton_rtw_revb_c1,revb_c1) || status=1; \
+	for job in $$base_job $$revb_job $$c1_job; do wait $$job || status=1; done; \
+	for variant in base revb c1 revb_c1; do cat $(BUILD)/signoff_$$variant.log; done; \
 	cat $(STEP_TIMES); \
 	exit $$status
 

@@ -593,3 +593,33 @@ finding whose covering run has not passed stays open.
      - ``make check-floorplan`` in CI (chain balance and coverage), passed
        on the base of release 1.2 (675 to 676 flops, 10,285 stitched).
      - fixed
+
+The mutant check of the patched RTL (configuration ``kyneton_rtw-c1``, whose
+bench runs the base's runs without ``walk_key`` and the run ``c1_all``) caught
+28 of 30 mutants in the general draw and 19 of 20 in the control draw. No
+mutant of that draw fell on the lines that change C1 adds. The three
+survivors were worked through from the ports, and none can be reached there
+within a bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - Mutant
+     - Reached from the ports
+     - Outcome
+   * - ``corr_count[27]`` held at 0 (``krtw_regs.sv``)
+     - Only after about 134 million corrected hits, some 1,000 s of
+       simulation against the bench's 10 s a run.
+     - survives
+   * - Syndrome bit 4 inverted in the compare for position code 30
+       (``krtw_secded_pkg.sv``)
+     - Only by an error whose syndrome is 30 or 14. ``ERR_INJECT`` gives
+       syndromes 0, 3 and 6, and the payload SRAM cannot be written from
+       the ports.
+     - survives
+   * - Reset of the table port's round-robin pointer lost
+       (``krtw_miss_arbiter.sv``)
+     - Only as the order of walker reads after a core reset, which the
+       interface leaves free.
+     - survives

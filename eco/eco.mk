@@ -33,10 +33,27 @@ REVB_SDC       := eco/func.sdc eco/shift.sdc
 # the GDS from it. Its report (5_4_eco.rpt) counts the disturbed instances.
 # The trial and the port timing run on the same final base first, so that
 # the figures the ECO is judged by are the base's own.
-revb: $(FLOW_STAMPS)/final.done
+#
+# The revision is redone only when the base's final database, its
+# parasitics or an input of the stage has changed, so that a restarted make
+# signoff takes a finished revision B as it is.
+REVB_STAMPS    := $(FLOW_WORK)/stamps/$(REVB_VARIANT)
+REVB_INPUTS     = $(REVB_BASE_ODB) $(REVB_BASE_SPEF) $(REVB_EDIT) $(REVB_SDC) eco/trial.tcl eco/measure.tcl \
+                  eco/eco.mk flow/eco.mk flow/hold.mk flow/config.mk:Hold_repair flow/scripts/eco_route.tcl \
+                  flow/scripts/eco_spacing.tcl flow/scripts/eco_rule_wires.tcl flow/scripts/hold_extract.tcl \
+                  flow/scripts/hold_repair.tcl flow/scripts/hold_groups.tcl
+
+$(REVB_STAMPS)/revb.sum: $(FLOW_STAMPS)/final.done FORCE
+	$(call checksum,$(REVB_INPUTS))
+
+$(REVB_STAMPS)/revb.done: $(REVB_STAMPS)/revb.sum
+	@rm -f $@
 	$(MAKE) --no-print-directory revb-trial revb-measure revb-criteria revb-criteria-fault
 	$(MAKE) --no-print-directory eco FLOW_VARIANT=$(REVB_VARIANT) FROM=$(FLOW_VARIANT) \
 	  ECO_EDIT_TCL=eco/revb_edit.tcl ECO_SDC=$(CURDIR)/eco/func.sdc ECO_THREADS=$(REVB_THREADS)
+	@touch $@
+
+revb: $(REVB_STAMPS)/revb.done
 
 # The same stage stopped where detailed routing would start (eco/trial.tcl),
 # on a copy of a routed database: pins placed, cells moved and legalized,
