@@ -77,8 +77,52 @@ foreach rule [$block getNonDefaultRules] {
     }
   }
 }
+# The router can stop on a pin without access point (DRT-1231) when it loads
+# a routed database, also on a net that it was not asked to change (the
+# scan enable of a bank flop in the build of release 1.2). The nets of the
+# pins that it names lose their wires, and it runs again.
+proc route_with_access_retries { args } {
+  set block [ord::get_db_block]
+  for { set attempt 1 } { 1 } { incr attempt } {
+    set log $::env(LOG_DIR)/5_3_route_access_$attempt.log
+    utl::teeFileBegin $log
+    set failed [catch { detailed_route {*}$args } message]
+    utl::teeFileEnd
+    if { !$failed } {
+      return
+    }
+    if { $message ne "DRT-1231" || $attempt == 3 } {
+      error $message
+    }
+    set nets {}
+    set file [open $log]
+    while { [gets $file line] >= 0 } {
+      if { [regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $line -> inst_name pin] } {
+        set inst [$block findInst $inst_name]
+        if { $inst == "NULL" } {
+          set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if { $inst != "NULL" && [$inst findITerm $pin] != "NULL" && [[$inst findITerm $pin] getNet] != "NULL" } {
+          lappend nets [[$inst findITerm $pin] getNet]
+        }
+      }
+    }
+    close $file
+    if { [llength $nets] == 0 } {
+      utl::error FLW 934 "DRT-1231 names no pin of the design ($log)."
+    }
+    foreach net [lsort -unique $nets] {
+      set wire [$net getWire]
+      if { $wire != "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+      utl::info FLW 935 "DRT-1231 on [$net getName]: its wire is destroyed and routing runs again."
+    }
+  }
+}
+
 set report $reports/5_3_route_reload_drc.rpt
-detailed_route {*}$route_args -output_drc $report
+route_with_access_retries {*}$route_args -output_drc $report
 foreach entry $relaxed {
   lassign $entry layer_rule spacing
   $layer_rule setSpacing $spacing
@@ -111,7 +155,7 @@ for { set round 1 } { $round <= $max_rounds } { incr round } {
     }
   }
   set report $reports/5_3_route_repair_drc.rpt-$round
-  detailed_route {*}$route_args -output_drc $report
+  route_with_access_retries {*}$route_args -output_drc $report
 }
 
 lassign [read_violations $report] count nets
