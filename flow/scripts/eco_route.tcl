@@ -467,7 +467,20 @@ dict for {name state} $instances_before {
 if { !$metal_only } {
   filler_placement $::env(FILL_CELLS)
 }
+
+# global_connect passes over cells marked do-not-touch, the spare cells
+# among them (flow/scripts/spares.tcl), so their mark is lifted while it runs
+set untouchable {}
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+    lappend untouchable $inst
+  }
+}
 global_connect
+foreach inst $untouchable {
+  $inst setDoNotTouch 1
+}
 check_placement
 
 check_routed "Output"
