@@ -30,6 +30,7 @@ Run   Record                      Stage         Commit     WNS      TNS       Ho
 16    `hold_stage`_               GDS           7067705    +13.8    0         +5.7      0      0        9,387
 17    `release_trial`_            hold stage    1c30c92    n/a      n/a       n/a       0      0        not recorded
 18    `release_1_1`_              GDS           0073032    +18.3    0         +10.4     0      0        9,391
+19    `release_1_2_base`_         GDS           88dcc64    +39.9    0         +10.5     0      0        9,484
 ====  ==========================  ============  =========  =======  ========  ========  =====  =======  ==========================
 
 Slack at placement is with ideal clocks and placement parasitics, and the hold
@@ -76,6 +77,11 @@ again on the same routed base (its record).
 Run 18 built commit ce01de6 from a fresh clone through detailed routing
 and commit 0073032 from the repair stage on (no earlier stage's input
 differs between them); its figures are the base's, from sign-off.
+Run 19 built the base of release 1.2, with spare cells and the project's
+clock rule, in the working checkout while its scripts were being fixed
+(its record); its figures are sign-off's on the final base, whose hold and
+final stages ran with the ECO stage's supply fix, and its area includes
+the 77.8 um2 of spare cells.
 
 .. _first_synthesis: first_synthesis.rst
 .. _trial_placement: trial_placement.rst
@@ -95,3 +101,4 @@ differs between them); its figures are the base's, from sign-off.
 .. _hold_stage: hold_stage.rst
 .. _release_trial: release_trial.rst
 .. _release_1_1: release_1_1.rst
+.. _release_1_2_base: release_1_2_base.rst

@@ -1,20 +1,20 @@
 name,figure,value
 kyneton_rtw,bench_hit_latency_cycles,7
 kyneton_rtw,bench_hit_lookups_per_kcycle,1000
-kyneton_rtw,cell_area_um2,9391.11
+kyneton_rtw,cell_area_um2,9483.53
 kyneton_rtw,core_area_um2,23377
 kyneton_rtw,die_area_um2,24056.2
 kyneton_rtw,die_aspect,1.50021
 kyneton_rtw,excepted_endpoints,2284
 kyneton_rtw,exceptions,14
-kyneton_rtw,hold_slack_ns,0.010407
+kyneton_rtw,hold_slack_ns,0.010503
 kyneton_rtw,max_delays_ns,1
 kyneton_rtw,period_ns,1.111
-kyneton_rtw,power_mw,65.1824
-kyneton_rtw,setup_slack_ns,0.01825
+kyneton_rtw,power_mw,65.3167
+kyneton_rtw,setup_slack_ns,0.039872
 kyneton_rtw,synth_cells,63191
-kyneton_rtw,timed_endpoints,42426
-kyneton_rtw,wire_length_um,479114
+kyneton_rtw,timed_endpoints,42532
+kyneton_rtw,wire_length_um,476208
 kyneton_rtw-revb,bench_hit_latency_cycles,7
 kyneton_rtw-revb,bench_hit_lookups_per_kcycle,1000
 kyneton_rtw-revb,cell_area_um2,9391.42
