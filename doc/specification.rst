@@ -1899,6 +1899,12 @@ hangs it on a leaf that no clock gate stops (all 46 on such leaves in that
 build), and using it changes no clock net. The flops are stitched into the
 chains of ``clk`` (15 chains of 675 or 676 flops).
 
+Sign-off's structure check found nothing on the spare cells of that build,
+since an open output is neither a constant output nor an unread input to
+it, and the equivalence check passed with the spare flops in the final
+netlist. The spares are therefore not listed under
+``[[allow]]``, where a name that matches no finding fails.
+
 20.3 Gate-level patch
 ---------------------
 

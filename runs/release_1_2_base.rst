@@ -69,8 +69,8 @@ The first base sign-off failed on the grid and the IR drop::
 marked the 644 spare gates and tie cells before it ran, so only the 46
 spare flops had their supply pins connected. Every other check passed on
 that database (setup +39.9 ps, hold +10.5 ps, DRC, LVS, equivalence with
-the 46 spare flops among 10,283 registers proved, structure with no
-finding on the spares). The ECO stage, which the hold stage uses, now lifts
+10,283 registers' next states proved and the spare flops in the netlist,
+structure with no finding on the spares). The ECO stage, which the hold stage uses, now lifts
 the mark while it connects supplies, and the hold stage and final stage
 were run again on the same repaired database. ``spares.tcl`` itself now
 connects the supplies before it marks the cells (fixed after this run's

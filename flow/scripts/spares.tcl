@@ -186,9 +186,10 @@ set lines   [expr {int(($core_y1 - $core_y0) / $pitch)}]
 set x_start [expr {$core_x0 + (($core_x1 - $core_x0) - ($columns - 1) * $pitch) / 2}]
 set y_start [expr {$core_y0 + (($core_y1 - $core_y0) - ($lines - 1) * $pitch) / 2}]
 
-set cluster    0
-set skipped    0
-set spare_area 0.0
+set cluster     0
+set skipped     0
+set untouchable {}
+set spare_area  0.0
 array set by_region {}
 for {set line 0} {$line < $lines} {incr line} {
   for {set column 0} {$column < $columns} {incr column} {
@@ -245,16 +246,21 @@ for {set line 0} {$line < $lines} {incr line} {
           }
         }
         if {$label ne "flop"} {
-          $inst setDoNotTouch 1
+          lappend untouchable $inst
         }
       }
     }
-    $tie_net setDoNotTouch 1
+    lappend untouchable $tie_net
     incr by_region([region_of $x $y])
     incr cluster
   }
 }
+
+# global_connect passes over cells marked do-not-touch, so the mark follows it
 global_connect
+foreach object $untouchable {
+  $object setDoNotTouch 1
+}
 
 # ============================================================================
 # Report
@@ -263,7 +269,7 @@ global_connect
 utl::report [format "Spare clusters: %d on a %.0f um grid (%d grid points in keep-outs or without room)" \
                $cluster $pitch $skipped]
 foreach region [lsort [array names by_region]] {
-  utl::report [format "  %-20s %3d clusters" $region $by_region($region)]
+  utl::report [format "  %-28s %3d clusters" $region $by_region($region)]
 }
 utl::report [format "Spare cells: %d (%d flops, %d tie cells), %.2f um2, %.2f%% of the core" \
                [expr {$cluster * [llength $masters]}] [expr {$cluster * [llength [lsearch -all -index 1 $masters flop]]}] $cluster $spare_area \
