@@ -131,3 +131,83 @@ with the LEF abstract among them (328 pins passed; the swapped pair
 passed through all 16 chains (chains of ``clk`` 675 or 676 flops, chain 15
 151). The hand-off views were written, and their pin table equals the LEF
 abstract.
+
+5 Change C1 on the base
+=======================
+
+``make c1`` (commit eff3d4b's ``eco/c1``; the patched RTL synthesized
+apart by ``make c1-synth``) ran the ECO stage in its metal-only mode on the
+final base. The edit found every patch point by name and wired 11 spare
+cells of two clusters (``FLW-0989``). From the stage's report
+(``5_4_c1.rpt`` and ``5_4_c1_spares.rpt``)::
+
+    Instances added                  0
+    Instances resized                0
+    Instances moved                  0
+    Instances removed                0
+    Nets with changed pins           21
+    Nets rerouted                    21
+    Other nets whose wires changed   3
+    Clock nets with changed shapes   0
+    Routing violations left          0
+    Approaches nearer than a rule    0
+    Nets with antenna violations     0
+
+=====================  =====================  ==========  ==========================
+Spare cell             Master                 From (um)   Anchor
+=====================  =====================  ==========  ==========================
+``spare_22_flop_1``    SDFHx1                 5.6         ``inject_single`` register
+``spare_22_inv_1``     INVx2                  5.3         ``inject_single`` register
+``spare_22_nand2_1``   NAND2x1                5.8         ``inject_single`` register
+``spare_22_nand2_2``   NAND2x1                6.1         ``inject_single`` register
+``spare_22_nor2_1``    NOR2x1                 6.4         ``inject_single`` register
+``spare_22_nor2_2``    NOR2x1                 6.5         ``inject_single`` register
+``spare_22_aoi21_1``   AOI21x1                7.1         ``inject_single`` register
+``spare_22_or2_1``     OR2x2                  6.8         ``inject_single`` register
+``spare_26_and2_1``    AND2x2                 9.0         parity gate of bit 40
+``spare_26_or2_1``     OR2x2                  9.6         parity gate of bit 40
+``spare_26_xor2_1``    XOR2x1                 10.5        parity gate of bit 40
+=====================  =====================  ==========  ==========================
+
+The detailed router needed three iterations after its first (194, 194, 10,
+6 and 0 violations), about 40 minutes at 8 threads, since it works over
+the whole block in its first pass. 633 spare cells are left, tie cells
+aside: 31 flops and 406 gates west of the payload column, 10 and 130 in
+the north SRAM band, 4 and 52 east of the column (the stage's report lists
+them by function).
+The wire of each changed net by layer was not reported in this run.
+
+Setup and hold at the loads of the changed nets, from ``make c1``'s timing
+report (``c1_timing.rpt``: the flow's SDC with propagated clocks and the
+final SPEF of each database, one corner a session), in ps:
+
+================================================  ===============  ===============
+Load                                              SS setup         FF hold
+                                                  before, after    before, after
+================================================  ===============  ===============
+Crossing capture of ``read_value[2]``              261.0, 189.7     92.1, 82.6
+``inject_single`` D                               413.6, 355.1     53.9, 54.0
+``inject_double`` D                               414.5, 356.4     52.9, 52.8
+Bank 3 payload SRAM ``wd_in[40]``                 580.1, 522.7     43.0, 31.9
+Buffer of bit 40 to the other banks               510.2, 452.4     64.2, 49.9
+New register D (``spare_22_flop_1``)              n/a, 376.8       n/a, 58.2
+================================================  ===============  ===============
+
+``signoff run signoff/kyneton_rtw_c1.toml -j 8 --record``::
+
+    SIGNOFF PASS kyneton_rtw-c1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its ``[frozen]`` table (base layers, ports, pins, pin order, outline and
+clock tree against the base's final database) passed with 0 cells added,
+moved, resized and removed and 24 nets rerouted, and its goals held the
+four cell figures at 0. Setup +39.9 ps and hold +10.5 ps, as on the base.
+``equiv`` against the patched RTL's own synthesis passed in full. ``rtl``
+passed, but not as a full proof: 5 of 31,497 compare points (the payload
+SRAMs' ``wd_in[40]`` among them) rest on 20,000 random cycles, as its note
+says. ``make handoff-c1`` wrote the views, and their LEF abstract and
+pin-order table equal the base's.
+
+Not run in this session on change C1: the own checks (clock tree, hold
+margins, clock-rule spacing, SLVT share, four-state reset on the patched
+RTL) and the scan flush. Revision B was not made on this base, so change
+C1 on revision B has no database.
