@@ -8,12 +8,14 @@ SPACING_OPENROAD    = openroad -no_init -no_splash -exit -threads 2
 SPACING_SCRIPT      = flow/scripts/eco_spacing.tcl
 
 # A variant's final database and the nets that its ECO and hold stages
-# rerouted or measured (make check-clock-spacing FLOW_VARIANT=revb). SPACING_ECO_REPORT may name
+# rerouted or measured (make check-clock-spacing FLOW_VARIANT=revb; change C1's
+# variants read their metal-only stage's report). SPACING_ECO_REPORT may name
 # several reports of the stage's script. SPACING_NET_FILE, a file of net
 # names one a line, stands in for them.
 SPACING_ODB         ?= $(FLOW_RESULTS)/6_final.odb
 SPACING_ECO_REPORT  ?= $(addprefix $(FLOW_WORK)/reports/asap7/kyneton_rtw/$(FLOW_VARIANT)/, \
-                         $(if $(filter revb,$(FLOW_VARIANT)),5_4_eco.rpt) 5_5_hold.rpt)
+                         $(if $(filter c1 revb_c1,$(FLOW_VARIANT)),5_4_c1.rpt, \
+                           $(if $(filter revb,$(FLOW_VARIANT)),5_4_eco.rpt) 5_5_hold.rpt))
 SPACING_NET_FILE    ?=
 
 # Layers whose approaches fail the check. The base's router keeps the rule

@@ -207,7 +207,14 @@ SRAMs' ``wd_in[40]`` among them) rest on 20,000 random cycles, as its note
 says. ``make handoff-c1`` wrote the views, and their LEF abstract and
 pin-order table equal the base's.
 
-Not run in this session on change C1: the own checks (clock tree, hold
-margins, clock-rule spacing, SLVT share, four-state reset on the patched
-RTL) and the scan flush. Revision B was not made on this base, so change
-C1 on revision B has no database.
+Own checks on change C1, each run alone (``make <check> FLOW_VARIANT=c1``):
+the clock tree passed (311.3 ps of insertion and 62.7 ps of skew at SS,
+191.9 and 39.1 ps at FF), the hold margins passed in both modes at SS and
+FF (lowest internal +10.5 ps at FF, as on the base), the clock-rule
+spacing passed on the 24 nets of the stage's report once its report was
+named for C1's variants (the first try failed for want of a hold-stage
+report, ``flow/spacing.mk`` then changed), the SLVT share and the
+floorplan targets (52.4%) passed, and the four-state reset simulation
+passed on the patched RTL. The faults of the own checks and the scan flush
+were not run on C1 in this session. Revision B was not made on this base,
+so change C1 on revision B has no database.
