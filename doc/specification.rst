@@ -1951,8 +1951,9 @@ the XOR2 to the SRAMs' write data bit 40, which in the base depends on the
 parity alone, and through the AND2 and the OR2 to the clears. The new
 register's own paths pass through two or three gates. All are paths of
 ``clk``, with no exception. The ECO report lists setup and hold at every
-load of a changed net at SS and FF, before and after the change, and the
-own hold-margin check of section 14.1 is the gate for them. A miss is
+load of a changed net at SS and FF, before and after the change, with the
+wire of each rerouted net by layer on both sides, and the own hold-margin
+check of section 14.1 is the gate for them. A miss is
 repaired only with spare cells (a spare buffer for slew, another spare
 gate nearer to the load, a spare buffer or inverter pair as hold delay,
 since the clusters hold no delay cell), never with a new cell.

@@ -1,6 +1,7 @@
 # ----------------------------------------------------------------------------
 # c1_timing.tcl
-# Setup and hold of the paths that change C1 touches
+# Setup and hold of the paths that change C1 touches, and the wire by layer
+# of the nets that the ECO stage rerouted
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -33,4 +34,55 @@ foreach pin [lsort -unique $pins] {
   set setup [get_property [get_pins $pin] slack_max]
   set hold  [get_property [get_pins $pin] slack_min]
   puts [format "path %-60s setup %8.1f  hold %8.1f" $pin $setup $hold]
+}
+
+# Wire of each net that the ECO report lists as rerouted, by layer, from the
+# database's wire segments (a segment's length includes its end extensions).
+# A net that C1 creates has no wire on the revision before the change.
+set report [open $::env(TIMING_ECO_REPORT)]
+set nets {}
+while {[gets $report line] >= 0} {
+  if {[regexp {^rerouted (\S+)$} $line -> name]} {
+    lappend nets $name
+  }
+}
+close $report
+if {[llength $nets] == 0} {
+  error "no rerouted net in $::env(TIMING_ECO_REPORT)"
+}
+set units [$block getDbUnitsPerMicron]
+set path  [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
+foreach name $nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    puts [format "wire %-40s absent" $name]
+    continue
+  }
+  array unset length
+  set vias 0
+  set walk [odb::dbWirePathItr]
+  $walk begin [$net getWire]
+  while {[$walk getNextPath $path]} {
+    while {[$walk getNextShape $shape]} {
+      set segment [$shape cget -shape]
+      if {[$segment isVia]} {
+        incr vias
+        continue
+      }
+      set layer [[$segment getTechLayer] getName]
+      if {![info exists length($layer)]} {
+        set length($layer) 0
+      }
+      set length($layer) [expr {$length($layer) + [$segment getLength]}]
+    }
+  }
+  set layers {}
+  set total 0.0
+  foreach layer [lsort [array names length]] {
+    set um [expr {double($length($layer)) / $units}]
+    set total [expr {$total + $um}]
+    lappend layers [format "%s %.2f" $layer $um]
+  }
+  puts [format "wire %-40s total %8.2f um  vias %3d  %s" $name $total $vias [join $layers ", "]]
 }

@@ -89,10 +89,13 @@ $(C1_REPORTS)/c1_timing.rpt: $(FLOW_STAMPS)/c1.done
 	  for side in before after; do \
 	    if [ $$side = before ]; then dir=$(C1_FROM_RESULTS); else dir=$(FLOW_RESULTS); fi; \
 	    TIMING_ODB=$$dir/6_final.odb TIMING_SPEF=$$dir/6_final.spef TIMING_SDC=$(C1_SDC) \
-	      TIMING_CORNER=$$corner TIMING_SIDE=$$side \
+	      TIMING_CORNER=$$corner TIMING_SIDE=$$side TIMING_ECO_REPORT=$(C1_REPORTS)/5_4_c1.rpt \
 	      $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/eco/c1/c1_timing.tcl \
 	        RUN_LOG_NAME_STEM=c1_timing_$${side}_$$corner > /dev/null || exit 1; \
 	    grep '^path ' $(FLOW_LOGS)/c1_timing_$${side}_$$corner.log | sed "s/^/$$side $$corner /" || exit 1; \
+	    if [ $$corner = slow ]; then \
+	      grep '^wire ' $(FLOW_LOGS)/c1_timing_$${side}_$$corner.log | sed "s/^/$$side /" || exit 1; \
+	    fi; \
 	  done; \
 	done > $@.new
 	mv $@.new $@

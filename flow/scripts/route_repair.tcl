@@ -127,7 +127,19 @@ foreach entry $relaxed {
   lassign $entry layer_rule spacing
   $layer_rule setSpacing $spacing
 }
-utl::info FLW 933 "Routed base loaded again with the M1 and M2 spacing of [llength $relaxed] rule layers lowered: [lindex [read_violations $report] 0] violations left."
+# The tree builder's own rules stay in the database unused once the clock
+# rule replaces them, so the message counts the rules that nets carry apart.
+set rules_on_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if { $rule != "NULL" } {
+    dict incr rules_on_nets [$rule getName]
+  }
+}
+if { [dict size $rules_on_nets] == 0 } {
+  set rules_on_nets none
+}
+utl::info FLW 933 "Routed base loaded again with the M1 and M2 spacing of [llength $relaxed] rule layers lowered (rules on nets: $rules_on_nets): [lindex [read_violations $report] 0] violations left."
 
 # ============================================================================
 # Check, remove, route again
