@@ -70,7 +70,7 @@ LATE_CONFIG = /^. Clock tree$$/
 
 # Rewritten only when the content differs
 define checksum
-	@mkdir -p $(FLOW_STAMPS)
+	@mkdir -p $(@D)
 	@{ for file in $(1); do \
 	     case $$file in \
 	       flow/config.mk)      sed '$(LATE_CONFIG),$$d' $$file | head -n -2 ;; \
