@@ -8,7 +8,7 @@ BUILD      := build
 # Sign-off runs on a fixed thread count, so that its runs repeat exactly
 SIGNOFF    := signoff run signoff/kyneton_rtw.toml -j 8
 
-.PHONY: all ci ci-signoff ci-early signoff clean
+.PHONY: all ci ci-signoff ci-early check-signoff-flow signoff clean
 
 all: handoff
 
@@ -25,7 +25,7 @@ include eco/c1/layout.mk
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: ci-signoff ci-flow ci-early check-floorplan ci-c1
+ci: ci-signoff ci-flow ci-early check-floorplan ci-c1 check-signoff-flow
 
 # Coverage joined at RTL freeze. The sign-off checks and the flow run side
 # by side under make -j2.
@@ -66,23 +66,37 @@ define step
 	  fi
 endef
 
-# $(1): configuration, $(2): variant
+# $(1): configuration, $(2): variant. The checks run in a subshell of their
+# own, whose exit ends only them. A variant whose build did not finish has
+# no final stamp; its checks are then not run, since their targets would
+# build the variant's stages again from synthesis, and the branch fails.
 define configuration_checks
-	{ failed=0; \
+	( failed=0; \
+	  if [ ! -e $(FLOW_WORK)/stamps/$(2)/final.done ]; then \
+	    echo "no finished build of variant $(2): its sign-off, scan flush and own checks are not run"; \
+	    echo "0 s  not run  checks of $(2)" >> $(STEP_TIMES); \
+	    exit 1; \
+	  fi; \
 	  $(call step,signoff run signoff/$(1).toml -j 8 --record,signoff $(2),$(2)) || failed=1; \
 	  $(call step,$(MAKE) --no-print-directory scan-flush FLOW_VARIANT=$(2),scan-flush $(2),$(2)) || failed=1; \
 	  $(call step,$(MAKE) --no-print-directory own-checks FLOW_VARIANT=$(2),own-checks $(2),$(2)) || failed=1; \
-	  exit $$failed; } > $(BUILD)/signoff_$(2).log 2>&1
+	  exit $$failed ) > $(BUILD)/signoff_$(2).log 2>&1
 endef
+
+# The recipe below with every step replaced by a stand-in: each step runs,
+# a failed step fails the target, and a variant whose build failed is not
+# checked (tests/signoff_flow/check.sh, about 30 s)
+check-signoff-flow:
+	tests/signoff_flow/check.sh Makefile $(BUILD)/signoff_flow
 
 signoff: handoff
 	@$(ORFS) elapsed > $(BUILD)/stage_times_base.txt 2>&1 || true
 	@echo "sign-off steps, from $$(date -u '+%F %T') at $$(git rev-parse --short HEAD 2>/dev/null)" >> $(STEP_TIMES)
 	status=0; \
-	{ failed=0; \
+	( failed=0; \
 	  $(call configuration_checks,kyneton_rtw,base) || failed=1; \
 	  $(call step,$(MAKE) --no-print-directory scan-flush-fault,scan-flush-fault,base) || failed=1; \
-	  exit $$failed; } & \
+	  exit $$failed ) & \
 	base_job=$$!; \
 	$(call step,$(MAKE) --no-print-directory revb,revb,base) || status=1; \
 	$(call step,$(MAKE) --no-print-directory handoff-revb,handoff-revb,revb) || status=1; \

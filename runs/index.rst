@@ -31,6 +31,7 @@ Run   Record                      Stage         Commit     WNS      TNS       Ho
 17    `release_trial`_            hold stage    1c30c92    n/a      n/a       n/a       0      0        not recorded
 18    `release_1_1`_              GDS           0073032    +18.3    0         +10.4     0      0        9,391
 19    `release_1_2_base`_         GDS           88dcc64    +39.9    0         +10.5     0      0        9,484
+20    `release_build_a28b144`_    GDS           a28b144    +39.9    0         +10.5     0      0        9,484
 ====  ==========================  ============  =========  =======  ========  ========  =====  =======  ==========================
 
 Slack at placement is with ideal clocks and placement parasitics, and the hold
@@ -82,6 +83,9 @@ clock rule, in the working checkout while its scripts were being fixed
 (its record); its figures are sign-off's on the final base, whose hold and
 final stages ran with the ECO stage's supply fix, and its area includes
 the 77.8 um2 of spare cells.
+Run 20 was the first ``make signoff`` of release 1.2 from a fresh clone; it
+signed off the base and stopped at revision B on a fault of the make files,
+and its figures are the base's, from sign-off.
 
 .. _first_synthesis: first_synthesis.rst
 .. _trial_placement: trial_placement.rst
@@ -102,3 +106,4 @@ the 77.8 um2 of spare cells.
 .. _release_trial: release_trial.rst
 .. _release_1_1: release_1_1.rst
 .. _release_1_2_base: release_1_2_base.rst
+.. _release_build_a28b144: release_build_a28b144.rst

@@ -52,7 +52,10 @@ c1-synth: $(C1_SYNTH_STAMPS)/synth.done
 # the stage changes. It takes copies of the revision's stages through the
 # hold stage and of its final SDC and parasitics, and the ECO's output
 # stands in for 5_route.odb. Its earlier stamps are copies and are never
-# followed, so that no stage of the revision runs again over the change.
+# followed, so that no stage of the revision runs again over the change:
+# the hold and final stamps are renewed after the ECO has written
+# 5_route.odb, and a later target of the variant (scan-flush) then finds
+# every stage up to date rather than running the hold stage over it.
 C1_FROM_RESULTS = $(FLOW_WORK)/results/asap7/kyneton_rtw/$(FROM)
 C1_REPORTS      = $(FLOW_WORK)/reports/asap7/kyneton_rtw/$(FLOW_VARIANT)
 
@@ -77,11 +80,18 @@ $(FLOW_STAMPS)/c1.done: $(FLOW_STAMPS)/c1.sum
 	    RUN_LOG_NAME_STEM=5_4_c1 > /dev/null
 	test -s $(FLOW_RESULTS)/5_route.odb
 	cp -p $(C1_FROM_RESULTS)/6_final.sdc $(FLOW_RESULTS)/5_route.sdc
+	$(MAKE) --no-print-directory $(FLOW_STAMPS)/final.sum
+	@touch $(FLOW_STAMPS)/hold.done
 	$(ORFS) do-finish do-gds
 	test -s $(FINAL_ODB) -a -s $(FINAL_GDS)
+	@touch $(FLOW_STAMPS)/final.done
+	@for stage in repair hold final; do \
+	  test ! $(FLOW_STAMPS)/$$stage.sum -nt $(FLOW_STAMPS)/$$stage.done || \
+	    { echo "stamp $$stage of $(FLOW_VARIANT) is out of date after the ECO"; exit 1; }; \
+	done
 	@sed -n '1,/^$$/p' $(C1_REPORTS)/5_4_c1.rpt
 	@cat $(C1_REPORTS)/5_4_c1_spares.rpt
-	@touch $(FLOW_STAMPS)/final.done $@
+	@touch $@
 
 # Setup and hold of the changed paths, before and after, at each corner
 $(C1_REPORTS)/c1_timing.rpt: $(FLOW_STAMPS)/c1.done
@@ -92,9 +102,12 @@ $(C1_REPORTS)/c1_timing.rpt: $(FLOW_STAMPS)/c1.done
 	      TIMING_CORNER=$$corner TIMING_SIDE=$$side TIMING_ECO_REPORT=$(C1_REPORTS)/5_4_c1.rpt \
 	      $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/eco/c1/c1_timing.tcl \
 	        RUN_LOG_NAME_STEM=c1_timing_$${side}_$$corner > /dev/null || exit 1; \
-	    grep '^path ' $(FLOW_LOGS)/c1_timing_$${side}_$$corner.log | sed "s/^/$$side $$corner /" || exit 1; \
+	    log=$(FLOW_LOGS)/c1_timing_$${side}_$$corner.log; \
+	    grep -q '^path ' $$log || { echo "no path line in $$log" >&2; exit 1; }; \
+	    grep '^path ' $$log | sed "s/^/$$side $$corner /"; \
 	    if [ $$corner = slow ]; then \
-	      grep '^wire ' $(FLOW_LOGS)/c1_timing_$${side}_$$corner.log | sed "s/^/$$side /" || exit 1; \
+	      grep -q '^wire ' $$log || { echo "no wire line in $$log" >&2; exit 1; }; \
+	      grep '^wire ' $$log | sed "s/^/$$side /"; \
 	    fi; \
 	  done; \
 	done > $@.new
