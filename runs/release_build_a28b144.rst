@@ -100,4 +100,10 @@ the clock tree (``4_1_cts`` 96bf99667f2446dc5ae8
 in both), and their global-route logs are equal line for line apart from
 the paths, with the same repairs, wire length and slack, but the
 ``5_1_grt`` databases differ (4fca9df6b198610c4912 and
-66f563fafc35354bf5a2). What differs in that file was not looked into.
+66f563fafc35354bf5a2), and run 21's is a third (54983e06ca5eb83d32d7).
+A dump of run 20's and run 21's global-route databases (each instance's
+master, place, orientation and status, and each net's pins, rule and
+route guides) is equal line for line, and the files differ in size by 52
+bytes from byte 37,747,048 on; what those bytes hold was not found. Run
+20's detailed routing went from 27,689 violations after the first
+iteration to 4,360 after the second, and run 21's the same.
