@@ -105,5 +105,6 @@ A dump of run 20's and run 21's global-route databases (each instance's
 master, place, orientation and status, and each net's pins, rule and
 route guides) is equal line for line, and the files differ in size by 52
 bytes from byte 37,747,048 on; what those bytes hold was not found. Run
-20's detailed routing went from 27,689 violations after the first
-iteration to 4,360 after the second, and run 21's the same.
+20's and run 21's detailed routing gave the same database
+(``5_2_route`` dfeaeaae3fa521ab8061 in both), so from a fresh clone the
+base repeats through detailed routing at its fixed thread counts.
