@@ -32,6 +32,7 @@ Run   Record                      Stage         Commit     WNS      TNS       Ho
 18    `release_1_1`_              GDS           0073032    +18.3    0         +10.4     0      0        9,391
 19    `release_1_2_base`_         GDS           88dcc64    +39.9    0         +10.5     0      0        9,484
 20    `release_build_a28b144`_    GDS           a28b144    +39.9    0         +10.5     0      0        9,484
+21    `release_build_4ce0d17`_    GDS           4ce0d17    +39.9    0         +10.5     0      0        9,484
 ====  ==========================  ============  =========  =======  ========  ========  =====  =======  ==========================
 
 Slack at placement is with ideal clocks and placement parasitics, and the hold
@@ -86,6 +87,9 @@ the 77.8 um2 of spare cells.
 Run 20 was the first ``make signoff`` of release 1.2 from a fresh clone; it
 signed off the base and stopped at revision B on a fault of the make files,
 and its figures are the base's, from sign-off.
+Run 21, the release build of commit 4ce0d17, repeated run 20's base
+databases and its sign-off figures, and revision B stopped at its trial
+criteria (its record).
 
 .. _first_synthesis: first_synthesis.rst
 .. _trial_placement: trial_placement.rst
@@ -107,3 +111,4 @@ and its figures are the base's, from sign-off.
 .. _release_1_1: release_1_1.rst
 .. _release_1_2_base: release_1_2_base.rst
 .. _release_build_a28b144: release_build_a28b144.rst
+.. _release_build_4ce0d17: release_build_4ce0d17.rst

@@ -1,0 +1,44 @@
+==================================================================
+Run 21: release build of commit 4ce0d17, revision B's trial fails
+==================================================================
+
+Run 21 is ``make signoff`` from a fresh clone of commit 4ce0d17 with an
+empty build folder, started at 04:15 UTC on 23 December. This record gives
+what it had done by 07:30 UTC; the run was still going (change C1 on the
+base) and is not finished.
+
+1 Base
+======
+
+Every database of the base equals run 20's from synthesis through the
+final stage (``4_1_cts`` 96bf99667f2446dc5ae8, ``5_2_route``
+dfeaeaae3fa521ab8061, ``5_3_fillcell`` d7b9cf33432192fb88fe, ``6_1_fill``
+97269f1e2e0fbb3a3c5e), except the global-route file (run 20's record,
+section 3). Detailed routing took 3,399 s. The repair stage's reload pass
+again stopped once on DRT-1231 (``net8524``) and then routed to 0
+violations. The base's sign-off gave SIGNOFF PASS with 28 checks (826 s),
+and its scan flush passed (140 s).
+
+2 Revision B's trial
+====================
+
+Revision B stopped at its trial criteria (specification, section 18.7), as
+the plan asks, before any ECO on the base. On the trial, the table inputs
+had -4.4 ps of setup at SS in mode func, against the bound of +40 ps; every
+other criterion passed (table outputs +206.8 ps of setup, table inputs'
+hold +24.3 ps at FF). The base itself keeps +63.2 ps on the table inputs
+under revision B's constraints, and the moved pins alone give -4.1 ps, so
+the trial's edits recover nothing on this group.
+
+The worst path starts at ``tbl_req_ready``. Its net from the moved pin on
+the east edge to the port buffer ``input230`` takes 84.1 ps at SS on the
+trial against 31.8 ps in the base, and the buffer 44.8 ps against 31.1 ps;
+the rest of the path is unchanged. The trial moved 34 port cells on 17
+table-port nets and left 103 chains in place, where revision B on run 16's
+and run 18's bases moved 73 and 74 cells. Why the edit script leaves this
+chain in place on the new base was not found in this run.
+
+Revision B's hand-off failed for want of a database, and its sign-off,
+scan flush and own checks were not run (``not run  checks of revb``).
+Change C1 on revision B cannot run either. Run 21 therefore cannot give
+the four sign-offs of release 1.2.
