@@ -35,8 +35,15 @@ the east edge to the port buffer ``input230`` takes 84.1 ps at SS on the
 trial against 31.8 ps in the base, and the buffer 44.8 ps against 31.1 ps;
 the rest of the path is unchanged. The trial moved 34 port cells on 17
 table-port nets and left 103 chains in place, where revision B on run 16's
-and run 18's bases moved 73 and 74 cells. Why the edit script leaves this
-chain in place on the new base was not found in this run.
+and run 18's bases moved 73 and 74 cells. On the trial database, the new
+pin lies at (189.9, 101.6) um, and the port buffer ``input230`` at (106.0,
+66.0) um, 1 um from its target, the OR2 ``u_miss/u_table_port/_1306_``.
+The route through the chain is therefore no more than 5 um longer than the
+straight route, and the edit keeps the chain in place (specification,
+section 18.3, edit 2), which leaves about 120 um of wire, measured along x
+and y, from the pin to the buffer. The plan's fallback for a net that misses
+a criterion (same section: upsize the port buffer, then add one buffer at
+the middle of the straight route) was not tried in this run.
 
 Revision B's hand-off failed for want of a database, and its sign-off,
 scan flush and own checks were not run (``not run  checks of revb``).
