@@ -49,3 +49,22 @@ Revision B's hand-off failed for want of a database, and its sign-off,
 scan flush and own checks were not run (``not run  checks of revb``).
 Change C1 on revision B cannot run either. Run 21 therefore cannot give
 the four sign-offs of release 1.2.
+
+3 One trial of the fallback
+===========================
+
+After run 21's trial, the plan's fallback step 2 was tried once on its base
+database, in a scratch copy of ``eco/revb_edit.tcl`` that was not committed:
+one ``BUFx4_ASAP7_75t_SL`` placed at the middle of the straight route from
+``tbl_req_ready``'s new pin to the chain's target, driving the port
+buffer's input. The trial then added that cell (36 cells disturbed,
+0.054%), and ``eco/measure.tcl`` read the table inputs at -1.7 ps of setup
+at SS in mode func (the other modes and corners were not measured). On the
+same path the pin's wire took 38.9 ps, the new buffer 49.9 ps and
+``input230`` 39.0 ps: 127.8 ps from the pin to the OR2, against 128.9 ps
+without the buffer and 62.9 ps in the base. Step 1 (upsizing
+``input230``) was not tried; the delay that it would act on lies mostly in
+the wire ahead of that buffer. Neither step reaches the +40 ps criterion,
+so revision B on this base needs a change of the plan (specification,
+section 18), such as moving the table port's first logic towards the east
+edge or repeaters along the route; none was tried.
