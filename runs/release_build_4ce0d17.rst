@@ -17,7 +17,9 @@ dfeaeaae3fa521ab8061, ``5_3_fillcell`` d7b9cf33432192fb88fe, ``6_1_fill``
 section 3). Detailed routing took 3,399 s. The repair stage's reload pass
 again stopped once on DRT-1231 (``net8524``) and then routed to 0
 violations. The base's sign-off gave SIGNOFF PASS with 28 checks (826 s),
-and its scan flush passed (140 s).
+its scan flush passed (140 s), its own checks passed (729 s), and the
+scan-flush fault, which ``make signoff`` now runs, failed on its broken
+chain alone as it must (135 s).
 
 2 Revision B's trial
 ====================
