@@ -182,7 +182,8 @@ Bits            Field
                 values above 24 taken as 24
 55:52           must be 0, else fault 3
 51:8            top-level table base, byte address bits 51:8
-4:0             top-level index width ``m`` (0 or ``m > s`` gives fault 3)
+4:0             top-level index width ``m`` (0 gives fault 3; ``m > s`` gives
+                fault 3 at level 1, after the check of fault 2)
 ==============  =====================================================================
 
 The fields of a non-leaf entry are listed below.
@@ -237,12 +238,15 @@ Bits     Field
 
 Every word sampled on ``ring_in`` at a ``ring_clk`` edge is driven on
 ``ring_out`` after that edge, so the next node samples it one cycle later.
-``ring_out_valid`` follows ``ring_in_valid`` with the same delay. A node
+``ring_out_valid`` follows ``ring_in_valid`` with the same delay, except for
+the words that a node drops (below). A node
 forwards a header with the hop count less one, and the node that receives it
 with hop count 1 is the target. A header that arrives with hop count 0 is
 forwarded with hop count 15 and not taken. A node takes a word as a header only
 after it has seen an idle cycle since its reset ended and since the last frame
-ended. Until then it forwards words without taking them. A frame whose
+ended. Until then it drops every word, with ``ring_out_valid`` = 0 after its
+edge, because it cannot tell a header among them. A frame that arrives then is
+lost, as if cut by a reset, and must be sent again. A frame whose
 ``ring_in_valid`` falls before word 4 is discarded, and no access is performed.
 
 5.2 Target behaviour
@@ -470,8 +474,8 @@ is lost with the rest of the configuration.
 While the ring domain is in reset, ``ring_out_valid`` is 0 and ring input is
 dropped, at the edges given in the Kyneton-RTW specification, section 3.2. A
 frame that passes through the node at that time is cut short and discarded by
-the nodes downstream. After the reset the node takes a header only after an
-idle cycle, and its fetch buffer is empty, so the first accepted read returns
+the nodes downstream. After the reset the node drops ring input until it has seen an idle cycle,
+takes a header only after it, and its fetch buffer is empty, so the first accepted read returns
 bit 9 = 0. An access held by the core side and not yet performed is dropped. One
 that the core had already performed stays performed. The core keeps translating
 throughout.

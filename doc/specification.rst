@@ -181,7 +181,8 @@ A reset on ``ring_rst_n`` alone clears the ring node and the ring side of the
 crossing. ``ring_out_valid`` is 0 and ring input is dropped over the edges given
 in section 3.2, so a frame passing through the node is cut short and the nodes
 downstream discard it. After the reset the node accepts a header only after it
-has seen an idle ring cycle. The core keeps translating. An access held by the
+has seen an idle ring cycle, and drops every word that arrives before it
+(section 10.1). The core keeps translating. An access held by the
 core side of the crossing and not yet performed is dropped through the reset
 handshake. An access that the core had already performed stays performed, and
 the fabric manager reads back the registers it last wrote before it relies on
@@ -485,8 +486,9 @@ index. The walk of a request in window w proceeds as follows.
 
 1. If window w is disabled, the walk ends with fault 1.
 2. The root entry is taken from the root cache, or read at
-   ``TABLE_BASE + 8 * root_index`` (``tbl_req_addr = TABLE_BASE[51:3] + root_index``).
-   A read error ends the walk with fault 5.
+   ``TABLE_BASE + 8 * root_index`` (``tbl_req_addr = TABLE_BASE[51:3] + root_index``,
+   the sum taken modulo 2^49). A read error ends the walk with fault 5. A root
+   with bit 63 = 0, bits 55:52 nonzero or m = 0 ends the walk with fault 3.
 3. If any unit-address bit at or above the tree size s is set (``ua >> s`` /= 0),
    the walk ends with fault 2.
 4. Levels 1 to 3 are walked as in section 7.3.
@@ -502,11 +504,12 @@ Bits            Field
 55:52           must be 0 (else fault 3)
 51:8            top-level table base, byte address bits 51:8 (256-byte aligned)
 4:0             top-level index width ``m`` (0 gives fault 3, as the reference's
-                RPDS = 0 disables the walk, and ``m > s`` gives fault 3)
+                RPDS = 0 disables the walk; ``m > s`` is checked at level 1,
+                section 7.3, after step 3)
 ==============  ====================================================================
 
-A valid root is installed in the root cache unless the walker has been poisoned
-(section 9.3). The reference carries the table base in bits 55:8. Here the base
+A root that passes step 2 is installed in the root cache unless the walker has
+been poisoned (section 9.3), and any other is read again by the next walk. The reference carries the table base in bits 55:8. Here the base
 is limited to bits 51:8, because the table port addresses 52-bit byte addresses,
 and bits 55:52 must be 0.
 
@@ -524,7 +527,7 @@ with table base B and index width w, the steps below are taken.
    prefix is ``ua`` with its low r bits cleared (section 8). A hit supplies the
    non-leaf entry without a table read.
 4. Otherwise the entry is read at byte address ``B + 8 * index``
-   (``tbl_req_addr = B[51:3] + index``). A read error ends the walk with
+   (``tbl_req_addr = B[51:3] + index``, the sum taken modulo 2^49). A read error ends the walk with
    fault 5.
 
 Table entries are 64 bits wide, and bit 63 is the most significant bit of the
@@ -757,8 +760,11 @@ receives it with hop count 1 is the target. A header that arrives with hop count
 after it has seen an idle cycle since its reset ended and since the last frame
 ended. A frame cut short (``ring_in_valid`` falling before the last data word)
 is discarded without an access. A word that arrives while the node has not seen
-the idle cycle is forwarded but not taken as a header, so a data word cannot
-cause a false write after a node has lost its place in a frame.
+the idle cycle is neither taken as a header nor forwarded (``ring_out_valid`` is
+0 after its edge). The node cannot tell a header from a data word there, so a
+data word cannot cause a false write, and no frame leaves with a hop count that
+this node did not decrement. Such a frame is lost like a frame cut by a reset,
+and the fabric manager sends it again.
 
 10.2 Accesses and split reads
 -----------------------------

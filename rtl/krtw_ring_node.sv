@@ -192,12 +192,14 @@ module krtw_ring_node (
     end
   end
 
-  // One cycle from pin to pin
+  // One cycle from pin to pin. Words before the first idle cycle after a
+  // reset or a frame are dropped, since this node cannot tell a header among
+  // them and must not pass on a frame whose hop count it did not decrement.
   always_ff @(posedge ring_clk) begin
     if (ring_port_clear) begin
       ring_out_valid <= 1'b0;
     end else begin
-      ring_out_valid <= ring_in_valid;
+      ring_out_valid <= ring_in_valid && synced;
     end
   end
 

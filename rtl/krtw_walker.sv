@@ -143,7 +143,8 @@ module krtw_walker
   assign region_start   = unit_address & ~remaining_mask;
 
   assign level_fault = (width == 5'd0) || (width > remaining);
-  assign root_fault  = !entry_valid || entry_wide || level_fault;
+  // Width beyond the tree size is a level check, made after the size check
+  assign root_fault  = !entry_valid || entry_wide || (width == 5'd0);
   assign size_fault  = region_start != '0;
   assign last_level  = level == 2'd3;
 
