@@ -66,6 +66,11 @@ Ports                               Base       Revision B
 ``scan_*`` (mode ``shift``)         4 ns       4 ns
 ==================================  =========  ==========
 
+All nine SRAMs have Liberty views at 0.7 V and 25 C only. Sign-off and the
+project's checks time them at SS and FF with a 10% derate on the macros'
+delays, so every setup and hold figure in these notes rests on those views
+and is an estimate.
+
 Every path from an input port and to an output port keeps at least +10 ps
 of hold slack at both corners and in both modes, for the top level's clock
 balance (specification, section 14.1). Run 18, the build of release 1.1,
@@ -82,10 +87,11 @@ setup slack at SS against 500 ps, and would keep 5.1 ps against 600 ps,
 below the block's own 40 ps setup margin. A larger budget for it therefore
 needs a change to the block.
 
-Every output comes from a register, and every input except ``resp_ready`` and
-``tbl_req_ready`` goes to a register. These two ready inputs advance the
-response queue head and the table request register in the same cycle, and
-they are timed within the same budgets. No path runs through the block from an
+Every output comes from a register, and every input goes to a register.
+``resp_ready`` and ``tbl_req_ready`` also advance the response queue head and
+the table request register in the same cycle, and ``req_valid`` also reaches
+the response-slot count and the ``req_ready`` register. They are timed within
+the same budgets. No path runs through the block from an
 input pin to an output pin. Revision B's table port is not registered at its
 pins, because its registers stay in the north-east corner when its pins move
 to the east edge. On the trial on run 13's base (run 15), its pins lay 34.3
@@ -246,7 +252,9 @@ SDC in OpenROAD, as sign-off reads it, and the hand-off SDC in OpenSTA on the
 hand-off netlist. The worst setup and hold slack of every port must agree
 within 0.1 ps.
 
-The timing models are written without the driving cell of the inputs,
+The timing models take the SRAMs from the same typical-only views with the
+10% derate (section 2.2), so their arcs are estimates. They are written
+without the driving cell of the inputs,
 because the model would otherwise count the clock pin's driver into every
 arc and show hold at the top level better than flat timing does. Each model
 carries the clock tree's latency, with no source latency, and the reference

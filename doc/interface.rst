@@ -90,8 +90,10 @@ clocks, resets,    south edge                          south edge
 ring, scan
 =================  ==================================  ==================================
 
-Every input except ``resp_ready`` and ``tbl_req_ready`` is captured in a
-register at its pin, and each output is driven from a register. In revision
+Every input is captured in a register at its pin, and each output is driven
+from a register. ``resp_ready`` and ``tbl_req_ready`` also advance the output
+stage they control in the same cycle, and ``req_valid`` also reaches the
+response-slot count and the ``req_ready`` register in the same cycle. In revision
 B the table-port registers are not at their pins (Kyneton-RTW integration
 notes, section 2.2). In mode
 ``shift`` all ports have a budget of 4 ns against their 10 ns clock.
@@ -280,9 +282,12 @@ read           no        1            0            unchanged, nothing done
 A read of register X takes two read frames. The first starts the fetch of X, and
 the second, sent after the fetch has completed, returns X with bit 9 set. With
 bit 9 = 0 the data words of a read frame carry no meaning. A frame that comes
-back with bit 10 set must be sent again. The crossing takes about four ring
-cycles for an access, and a frame to the same node that follows a write frame
-after one or two idle cycles is normally refused.
+back with bit 10 set must be sent again. A frame that follows a write frame to
+this node after one or two idle cycles is refused. One that follows it after
+three or more, or follows a read frame after one or more, is accepted unless an
+invalidation holds the crossing (sections 7.5 and 7.6) or a reset clears it. A
+read frame cut short drops its own fetch, and the previous fetch stays to be
+returned.
 
 6 Registers
 ===========
@@ -317,7 +322,7 @@ Address         Register              Access  Fields
 completed and all walks that it poisoned have ended. ``INV_STATUS.done`` is set
 at completion and cleared by the next start. The counters saturate at 2^32 - 1.
 ``TBL_ERR_COUNT`` counts table responses with ``tbl_resp_error`` that a walker
-accepts. ``CORR_COUNT`` and ``UNCORR_COUNT`` count payload reads of hits.
+accepts, including one that a poisoned walker waits for and drops (section 7.4). ``CORR_COUNT`` and ``UNCORR_COUNT`` count payload reads of hits.
 ``ERR_INJECT`` bit 0 flips data bit 0 and bit 1 flips data bits 0 and 1 of the
 next fill's payload word. A read of ``TABLE_BASE`` or ``WINDOW[w]`` returns the
 value in use, which a write changes at the edge where the invalidation that it
@@ -469,14 +474,16 @@ While the core is in reset, and until the reset handshake of the crossing has
 completed, the ring node forwards all frames. Frames addressed to this block
 leave with bit 10 set and nothing done, and frames for other nodes pass
 unchanged. A core reset clears all registers, so an access performed before it
-is lost with the rest of the configuration.
+is lost with the rest of the configuration. A fetch that completed before a core
+reset is still returned by the next accepted read, and one that had not
+completed is dropped.
 
 While the ring domain is in reset, ``ring_out_valid`` is 0 and ring input is
 dropped, at the edges given in the Kyneton-RTW specification, section 3.2. A
 frame that passes through the node at that time is cut short and discarded by
-the nodes downstream. After the reset the node drops ring input until it has seen an idle cycle,
-takes a header only after it, and its fetch buffer is empty, so the first accepted read returns
-bit 9 = 0. An access held by the core side and not yet performed is dropped. One
+the nodes downstream. After the reset the node drops ring input until it has
+seen an idle cycle and takes a header only after it. Its fetch buffer is empty,
+so the first accepted read returns bit 9 = 0. An access held by the core side and not yet performed is dropped. One
 that the core had already performed stays performed. The core keeps translating
 throughout.
 

@@ -58,7 +58,10 @@ Every output is driven from a register. Every input is captured in a register at
 its pin, except ``resp_ready`` and ``tbl_req_ready``. Each of these two ready
 inputs advances the output stage it controls (the response queue head and the
 table request register) in the same cycle, because a valid/ready transfer
-completes on the edge where both are high. No path runs from an input pin to an
+completes on the edge where both are high. ``req_valid`` is captured at its pin,
+and also reaches the response-slot count and the ``req_ready`` register in the
+same cycle, so that a request accepted at an edge is counted in the next
+``req_ready`` (section 4.2). No path runs from an input pin to an
 output pin. All ports are specified with a ``BUFx2_ASAP7_75t_R`` driver and a 5
 fF load. The ports, registers and ordering rules are specified in full in the
 Kyneton-RTW interface specification.
@@ -287,7 +290,7 @@ take the last free slot at one edge and overflow the queue. The pending buffer
 must have room for all lookups in flight, that is, the pending count plus the
 lookups in R1 to R6 plus one must be at most 128. The acceptance slot must not
 be claimed by a granted operation. The ``req_ready`` register is computed from
-these conditions one edge ahead, and it is also forced to 0 by the reset
+these conditions one edge ahead, counting a request accepted at that edge, and it is also forced to 0 by the reset
 synchronizer (section 3.2).
 
 The grant timing of a fill granted at edge g is shown below. The other kinds
@@ -366,7 +369,8 @@ Fills choose a bank round robin, with one pointer for the four banks. In all
 four banks, the entries of the fill's window that overlap the filled range are
 cleared. In the chosen bank the victim is the overlapping entry with the lowest
 index, else the free entry with the lowest index, else the entry named by the
-bank's round-robin pointer, which then advances. The victim's flops and its
+bank's round-robin pointer, which then advances. Both pointers are 0 after a
+core reset. The victim's flops and its
 payload word are written at R4. Because a fill first removes every overlapping
 entry of its window, no two valid entries of one window overlap, and a lookup
 hits at most one entry. The fill answers its request at R6 from the payload
@@ -431,8 +435,10 @@ any nonzero value                   0       uncorrectable
 
 A correctable error is corrected, counted in ``CORR_COUNT``, and the response is
 normal. An uncorrectable error returns fault 6, is counted in ``UNCORR_COUNT``,
-and clears the entry's valid bit. The clear can take effect a few cycles later,
-which is safe because removing a cache entry only causes a miss. An
+and clears the entry's valid bit. The valid bit is cleared at edge a+6 for a
+hit accepted at edge a, so lookups and replays that enter R2 up to edge a+5
+still hit the entry, return fault 6 and are counted. This is safe because
+removing a cache entry only causes a miss. An
 uncorrectable error takes precedence over the permission check. Only hits are
 checked and counted. Fills answer from the payload they carry.
 
