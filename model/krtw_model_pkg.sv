@@ -289,12 +289,8 @@ package krtw_model_pkg;
     size  = int'({root[62:61], root[7:5]});
     size  = size > UNIT_BITS ? UNIT_BITS : size;
     width = int'(root[4:0]);
-    if (width > size) begin
-      result.response = fault_response(FAULT_NO_XLATE);
-      return result;
-    end
 
-    // Tree size
+    // Tree size, ahead of the top width, which the first level checks
     if (size < UNIT_BITS && (unit >> size) != 0) begin
       result.response = fault_response(FAULT_SIZE);
       return result;

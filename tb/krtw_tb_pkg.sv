@@ -1027,7 +1027,7 @@ package krtw_tb_pkg;
       end
       copy = run;
       if (found < 0) begin
-        if (expect_strays || ring_edge - last_forced_edge < 12) begin
+        if (expect_strays) begin
           frame           = new(copy, 1);
           frame.back      = copy;
           frame.returned  = 1;
@@ -1344,11 +1344,6 @@ package krtw_tb_pkg;
         return 0;
       end
       header = frame.back[0];
-
-      // A node out of step after its reset passes the frame on unchanged; the frame is sent again
-      if (header == frame.words[0] && ring.ring_edge - ring.last_forced_edge < 16) begin
-        return 0;
-      end
       if (header[15:12] != 4'd0 || header[11] != write || header[8] != 0 || header[7:0] != address) begin
         bench_error($sformatf("ring: frame for register %02h came back with header %04h", address, header));
         return 0;

@@ -1336,6 +1336,8 @@ package krtw_tb_tests_pkg;
       leaf_t      none [$];
       leaf_t      chosen [$];
       int         corrected;
+      int         sizes [5];
+      int         widths [5];
 
       start();
       env.configure(2);
@@ -1416,6 +1418,13 @@ package krtw_tb_tests_pkg;
       expect_fault(4'd6, {24'h00_1000, 22'h3}, 1'b0, FAULT_SIZE, "just above a 12-bit tree");
       expect_fault(4'd6, {24'hFF_FFFF, 22'h3}, 1'b1, FAULT_SIZE, "top of the unit space");
 
+      // Faults 2 and 3 from roots with a top width above the tree size
+      sizes  = '{1, 3, 8, 16, 23};
+      widths = '{2, 4, 31, 17, 24};
+      foreach (sizes[i]) begin
+        wide_root(4'd2, 16'(70 + i), sizes[i], widths[i], i % 2 == 1);
+      end
+
       // Fault 3 from the root
       expect_fault(4'd7, {24'h00_0020, 22'h4}, 1'b0, FAULT_NO_XLATE, "root not valid");
       expect_fault(4'd8, {24'h00_0020, 22'h4}, 1'b0, FAULT_NO_XLATE, "root base bits 55:52 set");
@@ -1489,6 +1498,44 @@ package krtw_tb_tests_pkg;
                env.requests.fault_count[3], env.requests.fault_count[4], env.requests.fault_count[5],
                env.requests.fault_count[6], env.responder.total_errors, corrected);
       read_all_registers("faults: registers at the end");
+    endtask
+
+    // A root with m > s passes the root checks and is cached, so the size
+    // check gives fault 2 and level 1 gives fault 3, all from one root read
+    task automatic wide_root(bit [3:0] window, bit [15:0] root_index, int size, int width, bit below_first);
+      table_image     image;
+      entry_address_t root;
+      bit [23:0]      lowest_above;
+      bit [23:0]      above;
+      bit [23:0]      below;
+      string          name;
+      int             reads;
+
+      image = env.history.change();
+      root  = table_builder::entry_of(ROOT_TABLE_BYTE, root_index);
+      image.write(root, root_entry(env.builder.allocate(4), size, width));
+      env.write_config(REG_WINDOW_FIRST + 8'(window), {47'd0, 1'b1, root_index});
+      env.wait_invalidations();
+
+      lowest_above = 24'd1 << size;
+      above        = 24'(env.random.next()) | lowest_above;
+      below        = 24'(env.random.below(longint'(1) << size));
+      name         = $sformatf("tree size %0d, top width %0d", size, width);
+      if (below_first) begin
+        expect_fault(window, {below, 22'(env.random.next())}, 1'b1, FAULT_NO_XLATE, {name, ", below the tree size"});
+      end
+      expect_fault(window, {lowest_above, 22'(env.random.next())}, 1'b0, FAULT_SIZE, {name, ", lowest unit above"});
+      expect_fault(window, {above, 22'(env.random.next())}, 1'b1, FAULT_SIZE, {name, ", above, root cached"});
+      if (!below_first) begin
+        expect_fault(window, {below, 22'(env.random.next())}, 1'b0, FAULT_NO_XLATE,
+                     {name, ", below the tree size, root cached"});
+      end
+
+      reads = env.responder.read_count.exists(root) ? env.responder.read_count[root] : 0;
+      if (reads != 1) begin
+        bench_error($sformatf("faults: root with tree size %0d and top width %0d read %0d times for three walks, once expected",
+                              size, width, reads));
+      end
     endtask
 
     // Fill with an injected error, then hits that see it
@@ -1747,11 +1794,52 @@ package krtw_tb_tests_pkg;
     // Ring reset alone
     // ========================================================================
 
+    // Runs on ring_out that belong to no tracked frame
+    function string stray_runs();
+      string text;
+      text = "";
+      foreach (env.ring.strays[i]) begin
+        text = {text, choose(i == 0, "{", " {")};
+        foreach (env.ring.strays[i].back[n]) begin
+          text = {text, $sformatf("%s%04h", choose(n == 0, "", " "), env.ring.strays[i].back[n])};
+        end
+        text = {text, "}"};
+      end
+      return (text == "") ? "no words" : text;
+    endfunction
+
+    function bit stray_word(bit [15:0] word);
+      foreach (env.ring.strays[i]) begin
+        foreach (env.ring.strays[i].back[n]) begin
+          if (env.ring.strays[i].back[n] == word) begin
+            return 1;
+          end
+        end
+      end
+      return 0;
+    endfunction
+
+    // Exactly one stray run, holding these words
+    function bit strays_are(bit [15:0] expected [$]);
+      if (env.ring.strays.size() != 1 || env.ring.strays[0].back.size() != expected.size()) begin
+        return 0;
+      end
+      foreach (expected[n]) begin
+        if (env.ring.strays[0].back[n] != expected[n]) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
     task automatic ring_reset();
       longint    answered_before;
       bit [63:0] value;
+      bit [63:0] previous;
       bit [15:0] words [$];
+      bit [15:0] expected_words [$];
       ring_frame frame;
+      ring_frame first;
       bit [15:0] header;
       bit [15:0] false_header;
       bit        found;
@@ -1799,7 +1887,7 @@ package krtw_tb_tests_pkg;
       env.drain();
       read_all_registers("ring_reset: registers after ring resets");
 
-      // A frame in the first cycle allowed after the ring reset ends
+      // A frame behind a single idle cycle after the ring reset ends
       env.lock_ring();
       for (int i = 0; i < 3; i++) begin
         env.ring.push_raw(1'b0, 16'd0, 1'b0);
@@ -1827,7 +1915,52 @@ package krtw_tb_tests_pkg;
       env.wait_ring_cycles(10);
       env.expect_register(REG_INV_LIMIT, env.registers.read(REG_INV_LIMIT), "ring_reset: first access after reset");
 
-      // Ring reset in mid-frame: the tail must pass unchanged and perform nothing
+      // A frame at the first edge after the ring reset ends, before any idle
+      // cycle: dropped whole, so it leaves nothing on ring_out and WINDOW 0 keeps its value
+      previous = env.registers.read(REG_WINDOW_FIRST);
+      env.wait_ring_cycles(4);
+      env.lock_ring();
+      env.ring.strays.delete();
+      env.ring.expect_strays = 1;
+      for (int i = 0; i < 3; i++) begin
+        env.ring.push_raw(1'b0, 16'd0, 1'b0);
+      end
+      for (int i = 0; i < 3; i++) begin
+        env.ring.push_raw(1'b0, 16'd0, 1'b1);
+      end
+      words = '{ring_header(1, 1'b1, REG_WINDOW_FIRST), 16'h0000, 16'h0000, 16'h0000, 16'h0000};
+      foreach (words[i]) begin
+        env.ring.push_raw(1'b1, words[i], 1'b1);
+      end
+      env.ring.push_raw(1'b0, 16'd0, 1'b1);
+      words = '{ring_header(1, 1'b1, REG_INV_LIMIT), 16'h6655, 16'h0044, 16'h0000, 16'h0000};
+      frame = env.ring.push_raw_frame(words, 1'b1);
+      env.wait_frame(frame);
+      env.wait_ring_cycles(4);
+      if (env.ring.strays.size() != 0) begin
+        bench_error($sformatf("ring_reset: frame at the first edge after the ring reset left words on ring_out: %s",
+                              stray_runs()));
+      end
+      if (!frame.returned || frame.back.size() != FRAME_WORDS || frame.back[0][15:12] != 4'd0) begin
+        bench_error("ring_reset: frame one idle cycle behind a dropped frame was not taken as a header");
+      end else begin
+        void'(env.check_return(frame, 1'b1, REG_INV_LIMIT));
+        if (!frame.back[0][10]) begin
+          env.registers.write(REG_INV_LIMIT, 64'h44_6655);
+        end
+      end
+      $display("ring_reset: frame at the first edge after a ring reset left %0d runs on ring_out, next frame %s",
+               env.ring.strays.size(),
+               choose(frame.returned && frame.back[0][15:12] == 0,
+                      choose(frame.back[0][10], "taken as a header and refused", "taken as a header and accepted"), "lost"));
+      env.ring.expect_strays = 0;
+      env.unlock_ring();
+      env.wait_ring_cycles(10);
+      env.expect_register(REG_WINDOW_FIRST, previous, "ring_reset: WINDOW 0 named by a frame at the first edge after the reset");
+      env.expect_register(REG_INV_LIMIT, env.registers.read(REG_INV_LIMIT), "ring_reset: frame behind a dropped frame");
+      env.expect_register(REG_INV_STATUS, env.registers.read(REG_INV_STATUS), "ring_reset: invalidations after a dropped WINDOW frame");
+
+      // Ring reset in mid-frame: only the header taken before the reset leaves, and the tail is dropped
       env.write_register(REG_INV_BASE, 64'h00AA_5500);
       env.registers.write(REG_INV_BASE, 64'h00AA_5500);
       env.write_register(REG_INV_LIMIT, 64'h0055_AA00);
@@ -1850,29 +1983,26 @@ package krtw_tb_tests_pkg;
       frame = env.ring.push_raw_frame(words, 1'b1);
       env.wait_frame(frame);
       env.wait_ring_cycles(4);
-      found = 0;
-      foreach (env.ring.strays[i]) begin
-        if (env.ring.strays[i].back.size() >= 2 && env.ring.strays[i].back[0] == false_header &&
-            env.ring.strays[i].back[1] == 16'h0013) begin
-          found = 1;
-        end
-        if (env.ring.strays[i].back.size() >= 1 && env.ring.strays[i].back[0] == ring_header(0, 1'b1, REG_INV_LIMIT)) begin
-          bench_error("ring_reset: a data word of a broken frame was taken as a header after the ring reset");
-        end
+      found = stray_word(false_header) || stray_word(16'h0013);
+      if (stray_word(ring_header(0, 1'b1, REG_INV_LIMIT))) begin
+        bench_error("ring_reset: a data word of a broken frame was taken as a header after the ring reset");
       end
-      if (!found) begin
-        bench_error("ring_reset: the tail of the broken frame did not pass through unchanged");
+      expected_words = '{ring_header(0, 1'b1, REG_INV_BASE)};
+      if (found) begin
+        bench_error($sformatf("ring_reset: the tail of a frame cut by a ring reset passed through: %s", stray_runs()));
+      end else if (!strays_are(expected_words)) begin
+        bench_error($sformatf("ring_reset: frame cut by a ring reset left %s on ring_out, only its header %04h expected",
+                              stray_runs(), expected_words[0]));
       end
       if (!frame.returned || frame.back[0][15:12] != 4'd0) begin
         bench_error("ring_reset: the frame after the broken one and an idle cycle was not taken as a header");
       end
-      $display("ring_reset: reset in mid-frame, %0d stray runs on ring_out, tail %spassed unchanged, next frame %s",
-               env.ring.strays.size(), choose(found, "", "not "),
+      $display("ring_reset: reset in mid-frame, ring_out carried %s, next frame %s", stray_runs(),
                choose(frame.returned && frame.back[0][15:12] == 0,
                       choose(frame.back[0][10], "taken as a header and refused", "taken as a header and accepted"), "lost"));
       env.ring.expect_strays = 0;
 
-      // Whole frame straight out of a reset, with no idle cycle first: passed on, not performed
+      // Whole frame straight out of a reset, with no idle cycle first: dropped, not performed
       env.ring.strays.delete();
       env.ring.expect_strays = 1;
       env.ring.push_raw(1'b0, 16'd0, 1'b1);
@@ -1887,24 +2017,53 @@ package krtw_tb_tests_pkg;
       env.ring.push_raw(1'b1, 16'h0000, 1'b1);
       env.ring.push_raw(1'b0, 16'd0, 1'b1);
       env.wait_ring_cycles(20);
-      found = 0;
-      foreach (env.ring.strays[i]) begin
-        foreach (env.ring.strays[i].back[n]) begin
-          if (env.ring.strays[i].back[n] == header && n + 1 < env.ring.strays[i].back.size() &&
-              env.ring.strays[i].back[n + 1] == 16'h7777) begin
-            found = 1;
-          end
-        end
+      found          = stray_word(header) || stray_word(16'h7777) || stray_word(16'h0066);
+      expected_words = '{ring_header(2, 1'b1, REG_INV_BASE), 16'h0101};
+      if (found) begin
+        bench_error($sformatf("ring_reset: frame arriving with no idle cycle after the reset left on ring_out: %s",
+                              stray_runs()));
+      end else if (!strays_are(expected_words)) begin
+        bench_error($sformatf("ring_reset: frame for another node cut by a ring reset left %s on ring_out, %04h %04h expected",
+                              stray_runs(), expected_words[0], expected_words[1]));
       end
-      if (!found) begin
-        bench_error("ring_reset: frame arriving with no idle cycle after the reset did not pass unchanged");
+      $display("ring_reset: whole frame arriving with no idle cycle after a reset %s", choose(found, "left on ring_out", "dropped"));
+      env.ring.expect_strays = 0;
+
+      // A frame directly behind another, with no idle cycle: the first is taken and the second dropped
+      env.wait_ring_cycles(10);
+      env.ring.strays.delete();
+      env.ring.expect_strays = 1;
+      words = '{ring_header(1, 1'b1, REG_INV_BASE), 16'h3412, 16'h0056, 16'h0000, 16'h0000};
+      first = env.ring.push_raw_frame(words, 1'b1);
+      words = '{ring_header(1, 1'b1, REG_INV_LIMIT), 16'h7856, 16'h0034, 16'h0000, 16'h0000};
+      foreach (words[i]) begin
+        env.ring.push_raw(1'b1, words[i], 1'b1);
       end
-      $display("ring_reset: whole frame arriving with no idle cycle after a reset %s", choose(found, "passed unchanged", "was altered"));
+      env.ring.push_raw(1'b0, 16'd0, 1'b1);
+      words = '{ring_header(1, 1'b0, REG_INV_BASE), 16'h5555, 16'h6666, 16'h7777, 16'h8888};
+      frame = env.ring.push_raw_frame(words, 1'b1);
+      env.wait_frame(first);
+      env.wait_frame(frame);
+      env.wait_ring_cycles(4);
+      if (!first.returned || !env.check_return(first, 1'b1, REG_INV_BASE) || first.back[0][10]) begin
+        bench_error("ring_reset: write frame ahead of a frame with no idle cycle between was not accepted");
+      end else begin
+        env.registers.write(REG_INV_BASE, 64'h56_3412);
+      end
+      if (env.ring.strays.size() != 0) begin
+        bench_error($sformatf("ring_reset: frame following another with no idle cycle left words on ring_out: %s",
+                              stray_runs()));
+      end
+      if (!frame.returned || frame.back.size() != FRAME_WORDS || frame.back[0][15:12] != 4'd0) begin
+        bench_error("ring_reset: frame after the dropped one and an idle cycle was not taken as a header");
+      end else if (!frame.back[0][10]) begin
+        env.ring.fetch_known = 1;
+      end
       env.ring.expect_strays = 0;
       env.unlock_ring();
       env.wait_ring_cycles(10);
-      env.expect_register(REG_INV_BASE, 64'h00AA_5500, "ring_reset: register named by a broken frame");
-      env.expect_register(REG_INV_LIMIT, 64'h0055_AA00, "ring_reset: register named by a broken frame's data");
+      env.expect_register(REG_INV_BASE, env.registers.read(REG_INV_BASE), "ring_reset: first of two frames with no idle cycle");
+      env.expect_register(REG_INV_LIMIT, 64'h0055_AA00, "ring_reset: register named by a frame with no idle cycle ahead");
 
       // Ring resets around the start of a held WINDOW write
       held_writes_under_ring_reset();

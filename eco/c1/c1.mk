@@ -5,7 +5,7 @@
 
 C1_DIR           := build/c1
 C1_SRC           := $(C1_DIR)/src
-C1_THREADS       := 3
+C1_THREADS       := 4
 
 # A bench patch from elsewhere can be tried with C1_BENCH_PATCH=path
 C1_BENCH_PATCH   ?= eco/c1/bench.patch
@@ -87,5 +87,7 @@ c1-fourstate: $(C1_DIR)/sources.done
 # Continuous integration
 # ============================================================================
 
+# Both C1 configurations have this patched RTL and bench, and revision B
+# has the base's, so ci-signoff and ci-c1 cover the RTL of all four.
 ci-c1: c1-sources
-	signoff run signoff/kyneton_rtw_c1.toml -j $(C1_THREADS) --only lock,design,bench
+	signoff run signoff/kyneton_rtw_c1.toml -j $(C1_THREADS) --only lock,design,bench,coverage,mutants
