@@ -265,10 +265,12 @@ found are listed below. Each fix is part of the specification.
        as a header can perform a false write of ``TABLE_BASE``.
      - high
      - Each frame's words are sent on consecutive cycles with at least one idle
-       cycle between frames. After a reset a node waits for an idle cycle
-       before it takes a header, and a frame cut short is discarded.
-     - Bench run ``ring_reset``, with ring resets in mid-frame.
-     - fixed, passed in the bench (commit 88ee29f)
+       cycle between frames. After a reset, and after a frame, a node drops
+       every word until it has seen an idle cycle and takes a header only
+       after it, and a frame cut short is discarded.
+     - Bench run ``ring_reset``, with ring resets in mid-frame and a frame in
+       the first cycle after a ring reset.
+     - fixed, passed in the bench (commit 9be0119)
 
 3 Defect found by the testbench
 ===============================
