@@ -1095,8 +1095,9 @@ internal paths to +10 ps. The margins above the required figures are for the
 nets that the repair changes, which it times with placement estimates. The
 stage then routes the changed nets with the ECO stage's script
 (``flow/scripts/eco_route.tcl``). ``make check-hold`` holds the final
-database to the required margins, and fails on the database before the
-stage (``make check-hold-fault``).
+database to the required margins, and fails on the same database with the
+scan inputs' minimum input delay set 20 ps below their budget
+(``make check-hold-fault``).
 
 The stage first repairs slew on the same extraction (``repair_design`` with
 a slew margin of 20%, ``HOLD_SLEW_MARGIN``, the margin of the global route's

@@ -218,6 +218,7 @@ HOLD_CHECK_ODB  ?= $(FINAL_CHECK_ODB)
 HOLD_CHECK_SPEF ?= $(CHECK_RESULTS)/6_final.spef
 HOLD_CHECK_DIR  ?= $(CHECK_DIR)/hold
 HOLD_SDC_DIR    := $(if $(REVB_CHECK),eco,constraints)
+HOLD_SDC_MORE   ?=
 
 # Each mode's SDC with the base's file written in where revision B's
 # sources it. In mode shift the case analysis on scan_en is lifted: OpenSTA
@@ -234,6 +235,7 @@ check-hold:
 	  sed -e "/^source .*info script.* constraints $$mode.sdc/{r constraints/$$mode.sdc" -e 'd' -e '}' $(HOLD_SDC_DIR)/$$mode.sdc \
 	    | sed -e '/^set_case_analysis 1 \[get_ports scan_en\]$$/d' > $(HOLD_CHECK_DIR)/$$mode.sdc; \
 	  ! grep -q 'info script' $(HOLD_CHECK_DIR)/$$mode.sdc || exit 1; \
+	  $(if $(HOLD_SDC_MORE),cat $(HOLD_SDC_MORE) >> $(HOLD_CHECK_DIR)/$$mode.sdc || exit 1;) \
 	done
 	@! grep -q 'set_case_analysis 1 \[get_ports scan_en\]' $(HOLD_CHECK_DIR)/shift.sdc
 	@for mode in func shift; do \
@@ -258,17 +260,17 @@ check-hold:
 	if [ $$failed -ne 0 ]; then echo "HOLD MARGINS FAIL"; exit 1; fi; \
 	echo "HOLD MARGINS PASS"
 
-# Deliberate fault: the same check on the base's database before its hold
-# stage, with that stage's extraction of it, under the variant's SDC. Its
-# scan inputs were left by the earlier repair below the port margin, so the
-# check must fail there. Revision B's own database before its hold stage
-# comes from the repaired base and is no bad input.
-HOLD_FAULT_RESULTS := build/flow/results/asap7/kyneton_rtw/base
-HOLD_FAULT_SPEF    := build/flow/objects/asap7/kyneton_rtw/base/hold/5_3_fillcell.spef
+# Deliberate fault: the same check on the variant's final database with
+# the scan inputs' minimum input delay set 20 ps below their budget's 0 ps.
+# Every scan input then keeps 20 ps less hold slack than the port margin
+# asks of it, and the check must fail on that group. A database before
+# the hold stage is no bad input, since a base can leave routing with every
+# margin met.
+HOLD_FAULT_SDC := tests/cases/hold_fault.sdc
 
 check-hold-fault:
-	! $(CHECK_MAKE) check-hold HOLD_CHECK_ODB=$(HOLD_FAULT_RESULTS)/5_3_fillcell.odb \
-	  HOLD_CHECK_SPEF=$(HOLD_FAULT_SPEF) \
+	@mkdir -p $(CHECK_DIR)
+	! $(CHECK_MAKE) check-hold HOLD_SDC_MORE=$(HOLD_FAULT_SDC) \
 	  HOLD_CHECK_DIR=$(CHECK_DIR)/hold_fault > $(CHECK_DIR)/hold_fault.log 2>&1
 	cat $(CHECK_DIR)/hold_fault.log
 	grep -q '^HOLD MARGINS FAIL' $(CHECK_DIR)/hold_fault.log
