@@ -15,6 +15,13 @@ B is made from the routed base by an ECO script, so the two revisions share the
 clock tree, the clock pin, the macro placement, the flop count and the latency,
 and their netlists are equivalent. At most 3% of the instances differ.
 
+The base's figures in these notes are those of run 22, the layout of the
+present RTL, with its sign-off and checks at commit a2519f3. Revision B has
+not been made on that base, because its trial missed the criteria of the
+Kyneton-RTW specification, section 18.7, so revision B's figures are those
+of release 1.1 (run 18, commit 218d0ad), whose RTL lacks two later mends of
+the ring node and the walker.
+
 2 Pins
 ======
 
@@ -25,13 +32,13 @@ Each group of pins is placed by the flow's pin placer within the span that
 the floorplan allows it, and the placer orders the pins within the span to
 shorten their wires. Buses are therefore not in bit order, and the order of
 each revision is the one in its pin-order table (section 7.2). The spans
-allowed and the spans taken in run 18 (the base's pin-order table) are
+allowed and the spans taken in run 22 (the base's pin-order table) are
 listed below, in um from the south-west corner of the die.
 
 ================  ===================  ==========================  ======================
-Pins              Edge                 Allowed span                Run 18
+Pins              Edge                 Allowed span                Run 22
 ================  ===================  ==========================  ======================
-``req_*``         west                 1.1 to 77.6                 57.8 to 77.5
+``req_*``         west                 1.1 to 77.6                 52.7 to 77.5
 ``resp_*``        east                 1.1 to 84.1                 77.5 to 84.0
 ``tbl_*``         north                95.0 to 188.9               95.1 to 188.8
 ``clk``           south                94.5 to 95.5                94.6
@@ -73,17 +80,17 @@ and is an estimate.
 
 Every path from an input port and to an output port keeps at least +10 ps
 of hold slack at both corners and in both modes, for the top level's clock
-balance (specification, section 14.1). Run 18, the build of release 1.1,
-kept +15.4 ps at FF in the base and +15.7 ps in revision B on these paths
-(the project's hold check on the final databases). Paths inside the block
-keep at least +6 ps, for the top level's flat timing of the block (same
-section); run 18 kept +10.4 ps in the base and +10.3 ps in revision B.
+balance (specification, section 14.1). Run 22's base kept +15.4 ps at FF
+on these paths (the project's hold check on the final database), and
+release 1.1's revision B +15.7 ps. Paths inside the block keep at least
++6 ps, for the top level's flat timing of the block (same section). Run
+22's base kept +11.5 ps there, and release 1.1's revision B +10.3 ps.
 
 The revision B request sets the new budgets for the request inputs and the
 response outputs alone, so ``req_ready`` and ``resp_ready`` keep the base's
 445 ps and 500 ps in both revisions. Both take the same longer top-level route
-as their port groups. On run 9's database, ``resp_ready`` had 105.1 ps of
-setup slack at SS against 500 ps, and would keep 5.1 ps against 600 ps,
+as their port groups. On run 9's database (before release 1.0),
+``resp_ready`` had 105.1 ps of setup slack at SS against 500 ps, and would keep 5.1 ps against 600 ps,
 below the block's own 40 ps setup margin. A larger budget for it therefore
 needs a change to the block.
 
@@ -97,9 +104,9 @@ pins, because its registers stay in the north-east corner when its pins move
 to the east edge. On the trial on run 13's base (run 15), its pins lay 34.3
 to 102.2 um (median 66.6 um) from the first logic beyond their buffers,
 against 1.8 to 98.2 um (median 9.8 um) at the base's pin places, measured
-along x and y. The table port keeps its 555 ps budget. Its worst setup
-slack on that trial was 53.9 ps at SS, with placement estimates on the
-changed nets, and on the routed revision B 58.8 ps at SS
+along x and y (release 1.0). The table port keeps its 555 ps budget. Its
+worst setup slack on that trial was 53.9 ps at SS, with placement
+estimates on the changed nets, and on the routed revision B 58.8 ps at SS
 (``tbl_req_ready``), with the flow's extraction. Its worst hold slack at FF
 there is 10.9 ps (``tbl_resp_data[44]``), against 1.7 ps in the base.
 
@@ -116,18 +123,17 @@ latency of each clock to its port registers. In mode ``shift`` both clocks run
 at 100 MHz.
 
 The top level balances the port blocks to the insertion delay below, measured
-by the project's own check on run 18's routed base with its extracted
-parasitics, from the clock port to every register and SRAM clock pin. Both
-revisions have the same tree; on revision B's routed database (run 18) the
-same check reads 321.0 ps of latest insertion and 63.1 ps of skew at SS,
-and 201.8 ps and 46.8 ps at FF, since its extraction sees the rerouted
-table-port nets.
+by the project's own check on run 22's routed base with its extracted
+parasitics, from the clock port to every register and SRAM clock pin.
+Revision B keeps the tree of the base that it is made from. Release 1.1's
+revision B (run 18) has another tree, with 321.0 ps of latest insertion and
+63.1 ps of skew at SS and 201.8 ps and 46.8 ps at FF.
 
 ======  ========  ========  ========  =======
 Corner  Earliest  Mean      Latest    Skew
 ======  ========  ========  ========  =======
-SS      257.9 ps  286.2 ps  320.7 ps  62.8 ps
-FF      155.0 ps  171.9 ps  201.7 ps  46.6 ps
+SS      232.4 ps  260.6 ps  296.1 ps  63.8 ps
+FF      143.0 ps  159.7 ps  187.3 ps  44.3 ps
 ======  ========  ========  ========  =======
 
 4 Resets and asynchronous inputs
@@ -160,21 +166,25 @@ pitch for each of VDD and VSS. Signals use M1 to M7 only. The IR-drop limit of
 from bumps on a 50 um pitch, and that each bump feeds the block as its 16 um
 pad footprint over the M9 straps it covers. With a single feed point for each
 bump the limit is not met (sign-off of run 8 read 2.16% on VDD). Sign-off
-of run 18 read 1.44% on VDD and 1.20% on VSS at the slow corner (0.63 V),
-with the workload's power (65.2 mW) and each SRAM counted at 3 mW
+of run 22's base read 1.45% on VDD and 1.21% on VSS at the slow corner
+(0.63 V), with the workload's power (65.3 mW) and each SRAM counted at 3 mW
 (Kyneton-RTW specification, section 15.2). The drop is counted from the
-pads down, so the block takes 1.44% of the chip's 2% on VDD and 1.20% on
-VSS, and leaves the top level 0.56% and 0.80% for any drop that it adds
-above the block's M9 straps. Revision B moves no supply strap and changes
-the power by one resized buffer, 74 moved cells and two slew buffers;
-sign-off of its run 18 database read the same drop as the base.
+pads down, so the block takes 1.45% of the chip's 2% on VDD and 1.21% on
+VSS, and leaves the top level 0.55% and 0.79% for any drop that it adds
+above the block's M9 straps. Revision B moves no supply strap. Release
+1.1's revision B changed the power by one resized buffer, 74 moved cells
+and two slew buffers, and sign-off of its run 18 database read 1.44% and
+1.20%, the drop of its own base.
 
 6 Scan
 ======
 
 The block has 16 scan chains. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``. Chains 0 to 14 are clocked by ``clk`` and hold 672 or 673
-flops each. Chain 15 is clocked by ``ring_clk`` and holds 151 flops. Shifting takes ``scan_en`` = 1 and
+``scan_out[i]``. Chains 0 to 14 are clocked by ``clk``. In run 22's base
+they hold 676 flops each (chains 0 to 9) or 675 (chains 10 to 14),
+including the 46 spare flops, and in release 1.1's revision B, which has no
+spares, 672 or 673. Chain 15 is clocked by ``ring_clk`` and holds 151
+flops. Shifting takes ``scan_en`` = 1 and
 ``scan_mode`` = 1, with both clocks at 100 MHz, and the clock gates pass the
 clock while ``scan_en`` is 1. The scan ports are added by the flow, and in the
 RTL ``scan_out`` is tied to 0.
@@ -286,7 +296,9 @@ Column           Content
 On run 9's database the table lists 328 signal pins: 124 on the north edge,
 69 on the east, 72 on the south and 63 on the west. Every row agreed in
 position and layer with the pin in the LEF abstract of the same run.
-On run 18's databases the base's table lists the same 328 pins on the same
-edges, and revision B's lists 193 on the east edge (the 124 table-port pins
-from 90.060 to 125.484 um), 72 on the south and 63 on the west; run 18's
-tables were not compared with its LEF abstracts.
+On run 22's databases the tables of the base and of change C1 on it are
+equal and list the same 328 pins on the same edges, and the hand-off
+targets found every row in agreement with the LEF abstract of the same
+database. Release 1.1's revision B (run 18) lists 193 on the east edge (the
+124 table-port pins from 90.060 to 125.484 um), 72 on the south and 63 on
+the west; its table was not compared with its LEF abstract.

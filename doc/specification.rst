@@ -1740,7 +1740,13 @@ run 18's base, the base of release 1.1, the trial met every criterion with
 74 of 66,316 placed cells disturbed (0.112%), and the routed skew was
 62.8 ps (run record "Run 18: release 1.1", sections 3 and 4). The trials
 before it are recorded in the run records "Run 14: revision B on run 13's
-base" and "Run 15: revision B by ECO on run 13's base".
+base" and "Run 15: revision B by ECO on run 13's base". On the bases with
+spare cells the trial missed the table inputs' setup criterion, at
+``tbl_req_ready``: -4.4 ps at SS on run 21's base and -57.9 ps on run 22's,
+the base of the present RTL (run records "Run 21: release build of commit
+4ce0d17, revision B's trial fails" and "Run 22: the layout of the ring-node
+and walker mends"). Revision B on the present base needs a change of this
+plan, which has not been made.
 
 The trial is timed by ``eco/measure.tcl``, one corner a session. The script
 reads the parasitics before the SDC, because ``at_mean_arrival`` takes its

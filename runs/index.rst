@@ -33,6 +33,7 @@ Run   Record                      Stage         Commit     WNS      TNS       Ho
 19    `release_1_2_base`_         GDS           88dcc64    +39.9    0         +10.5     0      0        9,484
 20    `release_build_a28b144`_    GDS           a28b144    +39.9    0         +10.5     0      0        9,484
 21    `release_build_4ce0d17`_    GDS           4ce0d17    +39.9    0         +10.5     0      0        9,484
+22    `rtl_mends`_                GDS           459bc5c    +25.3    0         +11.5     0      0        9,431
 ====  ==========================  ============  =========  =======  ========  ========  =====  =======  ==========================
 
 Slack at placement is with ideal clocks and placement parasitics, and the hold
@@ -90,6 +91,10 @@ and its figures are the base's, from sign-off.
 Run 21, the release build of commit 4ce0d17, repeated run 20's base
 databases and its sign-off figures, and revision B stopped at its trial
 criteria (its record).
+Run 22 laid out the sources of commit 459bc5c, with the ring-node and
+walker mends, and its figures are the base's, from sign-off at commit
+a2519f3; change C1 on it signed off, and revision B stopped at its trial
+criteria (its record).
 
 .. _first_synthesis: first_synthesis.rst
 .. _trial_placement: trial_placement.rst
@@ -112,3 +117,4 @@ criteria (its record).
 .. _release_1_2_base: release_1_2_base.rst
 .. _release_build_a28b144: release_build_a28b144.rst
 .. _release_build_4ce0d17: release_build_4ce0d17.rst
+.. _rtl_mends: rtl_mends.rst
