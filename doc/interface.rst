@@ -90,13 +90,13 @@ clocks, resets,    south edge                          south edge
 ring, scan
 =================  ==================================  ==================================
 
-Every input is captured in a register at its pin, and each output is driven
-from a register. ``resp_ready`` and ``tbl_req_ready`` also advance the output
-stage they control in the same cycle, and ``req_valid`` also reaches the
-response-slot count and the ``req_ready`` register in the same cycle. In revision
-B the table-port registers are not at their pins (Kyneton-RTW integration
-notes, section 2.2). In mode
-``shift`` all ports have a budget of 4 ns against their 10 ns clock.
+Every input except ``resp_ready`` and ``tbl_req_ready`` is captured in a
+register at its pin, and each output is driven from a register. These two ready
+inputs advance the output stage they control in the same cycle, and
+``req_valid`` also reaches the response-slot count and the ``req_ready``
+register in the same cycle. In revision B the table-port registers are not at
+their pins (Kyneton-RTW integration notes, section 2.2). In mode ``shift`` all
+ports have a budget of 4 ns against their 10 ns clock.
 
 3 Requests and responses
 ========================
